@@ -1,0 +1,392 @@
+Pisgah-BET specification
+========================
+
+Pisgah-BET accumulates bit-error telemetry for every wordline that the
+sixteen channels of an SSD controller read. Each channel's LDPC decoder
+reports every decoded 1 KB frame as one 48-bit word. The block adds the word
+into a table entry chosen by the word's index, keeps a sorted list of the
+worst entries, lets firmware read the lists over APB and streams the tables to
+DMA. It is built on ASAP7 for an 800 MHz core clock, as eight identical
+hardened partitions under one top.
+
+What is seen at the ports and registers, with every format and the outcome
+wherever requests meet, is specified in the Pisgah-BET interface
+specification. This document gives the structure, the timing, the floorplan,
+the clocking and the power plan, and derives their sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Partition
+     - ``bet_part``
+     - 8 (``u_part0`` to ``u_part7``)
+     - 24,000 each
+     - 8 ``fakeregfile_128x64``
+   * - Top
+     - ``bet_top``
+     - 1
+     - 14,000 of its own
+     - 8 ``bet_part``
+
+The partition is hardened once and placed eight times with no parameter
+override. Its one sizing parameter, ``TRACKER_DEPTH``, stands in a header that
+both levels include, so the merged list follows it.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - 1,250 ps (800 MHz)
+     - 10 ns
+     - partitions, distribution, register file, merge, dump
+   * - ``apb_pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB slave and its side of the crossing
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps on both clocks. Timing is
+signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at
+FF. The SRAM has a typical view only, so its arcs carry a 10% derate.
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the ``apb_pclk``
+domain. Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every other register has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The interface
+specification gives what each reset does, its minimum length and the first
+cycle after it.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``bet_ingress``
+     - counts announced reports per channel and grants one a cycle
+   * - Update pipeline
+     - ``bet_update``
+     - report lane and background lane, forwarding, saturating arithmetic
+   * - Banks
+     - ``bet_bank``, ``bet_sram_128x64``
+     - read and write port registers around each SRAM
+   * - Aging
+     - ``bet_aging``
+     - init, epoch, sweep and clear walker, background rate limit
+   * - Tracker
+     - ``bet_tracker``
+     - sorted worst-page list, snapshot and stream
+   * - Dump reader
+     - ``bet_dump_rd``
+     - table stream for the top's dump
+
+Ingress
+~~~~~~~
+
+Every partition input is registered at its edge, so the partition sees a
+channel's valid one cycle late and its ready reaches the top one cycle late.
+A ready granted on a valid that was seen would be granted on stale
+information: a channel whose only report has just been taken still shows
+valid, and the cycle granted to it is lost. The slices in the top therefore
+announce every report that enters them, and the ingress counts the announced
+reports of each channel less the ones it has taken. It grants the registered
+ready, round robin, only to a channel whose count is not zero, so every grant
+takes a report and the partition takes one report every cycle while either
+channel has one waiting. The announcement loop (slice, two registers, count,
+ready, slice) is three cycles, so each slice holds four reports.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+A report taken at the partition port in cycle 0 is registered at the edge and
+passes through these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - issue
+     - select the granted channel, decode bank ``i[2:0]`` and word ``i[9:3]``
+   * - 2
+     - read
+     - word address at the SRAM pins, captured at the end of the cycle
+   * - 3
+     - mux
+     - 8:1 read data mux by bank, index compares for forwarding
+   * - 4
+     - add
+     - forward select, epoch conversion, saturating add, maximum, increment
+   * - 5
+     - write
+     - result at the SRAM write pins, written at the end of the cycle
+
+The table holds the report after six cycles, within the limit of seven.
+
+Forwarding depth
+  An operation issued in cycle ``s`` reads at the end of cycle ``s+1`` and
+  writes at the end of cycle ``s+4``. A later operation issued ``d`` slots
+  after it reads at the end of cycle ``s+1+d``. For ``d`` of 4 or more the read
+  follows the write. For ``d`` = 3 they fall on one edge, which is treated as
+  unordered, and for ``d`` of 1 and 2 the read comes first. The add stage
+  therefore takes the result of any of the three previous operations on the
+  same entry, youngest first, from the write-stage register and two hold
+  registers. The index comparisons are made in the mux stage against the
+  operations then in add, write and the first hold stage, so the one-cycle loop
+  holds only the registered select and the arithmetic. A register in front of
+  the SRAM write pins would move the write one edge later and make the depth
+  four. It is not used.
+
+Two lanes
+  The report lane carries reports. The background lane, with the same stage
+  timing, carries the walker's read-modify-writes and the dump reads. It issues
+  only to a bank that the report lane does not read in that cycle, so the two
+  lanes also write different banks, and each lane compares against both lanes'
+  operations in flight. While any report has been taken in the last sixteen
+  cycles the background lane issues at most once in sixteen cycles, and
+  otherwise every cycle. Reports are never stalled.
+
+Aging, clear and init
+~~~~~~~~~~~~~~~~~~~~~
+
+A sweep or a clear toggles a one-bit epoch and records the pending operation.
+The epoch is kept in bit 63 of each entry, which leaves three bits of age.
+Every value that carries a score, in the pipeline, in forwarding and towards
+the tracker, carries its tag. Any operation that reads an entry on the old
+epoch applies the pending operation first. The walker keeps one word counter
+per bank and issues to any unfinished bank that the report lane leaves free,
+so a hot bank does not hold it up. It writes back every entry still on the old
+epoch. A sweep ends only after the walker's last write has committed and left
+the forwarding window, so no tag outlives one toggle.
+
+A sweep under a sustained burst takes 1,024 background slots at one in sixteen,
+16,384 cycles plus the pipeline, and about 1,030 cycles on an idle partition.
+
+After reset the partition writes zero to all eight banks at once for 128
+cycles, then raises ``sts_ready``. It takes no report before that.
+
+Tracker
+~~~~~~~
+
+The tracker keeps ``TRACKER_DEPTH`` (index, score) pairs in order and takes
+one report-lane result a cycle. Each slot compares the new score and index in
+parallel, and a per-slot select keeps, shifts or loads, so the insertion is a
+one-cycle loop. The sweep halves the list in the cycle that the epoch toggles,
+after that cycle's insertion. A copy of the list is taken into a snapshot
+register in one cycle on request and streamed from there, largest first,
+while the live list goes on. Empty slots carry score 0, and a score of 0 is
+never listed, so the stream has a fixed length and an end that the merge can
+always see.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Report distribution
+     - ``bet_dist``
+     - a four-entry slice for each channel in the spine, channel ``c`` to
+       partition ``c/2`` input ``c%2``
+   * - APB slave
+     - ``bet_apb``
+     - APB protocol in the ``apb_pclk`` domain
+   * - Crossing
+     - ``bet_apb_cdc``
+     - four-phase request and acknowledge through two-flop synchronizers
+   * - Register file
+     - ``bet_regs``
+     - control, status, aging timer, sweep and clear sequencing, merged list
+   * - Merge
+     - ``bet_merge``
+     - eight-way merge of the snapshot streams
+   * - Dump
+     - ``bet_dump``
+     - partition streams onto the 64-bit AXI4-Stream port
+   * - Wrappers
+     - ``bet_sync``, ``bet_reset_sync``, ``bet_clock_gate``
+     - synchronizers, reset synchronizers, ICG cells
+
+Sweeps and clears are decided at the top, so every partition is halved the
+same number of times. The top keeps a busy flag that is set when it sends
+``age_start`` or ``clr_start`` and cleared only after it has seen every
+partition's ``sts_sweep`` rise and fall again. The registered status takes
+about three cycles to rise after a start, and without the flag a second start
+sent in that window would toggle the epoch twice and cancel the first.
+
+The crossing holds address and data in registers that are not reset, and
+samples them only behind the synchronized request or acknowledge. A flag from
+the core domain, low while it is in reset, lets the APB side end accesses at
+once with an error during a core reset. After a core reset the core side waits
+for the request to fall before it takes a new one, so a request left over from
+before the reset is never executed.
+
+Size
+----
+
+Cell counts are taken as placed: standard cells after placement and its
+repair, before the clock tree, without taps, fill or decap. The count at the
+first synthesis and as placed, the tracker depth chosen and the reason are
+recorded here once the first synthesis has run.
+
+Timing budgets
+--------------
+
+Every partition input and output is registered at the partition edge, except
+``clk``, ``scan_en`` and ``test_mode``, which are buffered only, and the scan
+chain ends. A boundary path is one register, at most about 40 um of wire and
+one register. The partition's port budget is 60% of the period each way, 750
+ps of input and output delay counted from the mean clock arrival, so the top
+has 750 ps between its register and the partition pin and the partition 500 ps
+between the pin and its edge register.
+
+At the top the report inputs have 560 ps of input delay and the dump outputs
+500 ps of output delay, both counted from the mean clock arrival at the port
+registers. The clock's insertion delay therefore enters neither side. The
+report inputs travel about 130 um from the north edge to their slice
+registers in the spine on M7, within the 652 ps that remain after the input
+delay and the setup uncertainty.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is drawn with its interface edge at the south. All pins lie on
+that edge, with ``clk`` at its midpoint. The eight banks stand in one row
+along the north edge, 8.36 um wide and 33.6 um tall, mirrored in pairs so that
+each pin channel serves two banks. Their pins are on one long edge, on M4, and
+their clock pins lie 1.8 um from one end of it, so the banks are flipped to
+put that end at the south, facing the logic. A row of four pairs with four
+channels of 3.5 um is 4 x (2 x 8.36 + 3.5) = 80.9 um wide. Ingress lies at the
+interface edge, the update pipeline and tracker in the middle, and the read
+multiplexer and bank registers at the bank channels. Rows at each channel
+mouth are kept for the hold buffers into the SRAM inputs.
+
+The core is sized for 54% utilization, counted as standard-cell and macro
+area of the scan-inserted netlist over core area, at a width-to-height ratio
+of 1:1.5. At 24,000 cells this gives a core of about 81 by 122 um.
+
+Top
+~~~
+
+The top is a rectangle. From north to south it holds a strip of about 4 um for
+the report port buffers, the north row of four partitions, a spine of about
+18 um and the south row. A west strip of about 8 um holds the west ports and
+the clock entry. Channels between partitions are 6 um, within the 10 um limit.
+The north row is placed as drawn and the south row mirrored about the x axis,
+so every interface edge faces the spine. With a partition outline of about
+82.5 by 124 um this gives a die of about 356 by 270 um. Report wires run on M7
+over the north row into the spine, and each distribution slice stands in the
+spine below its partition, since the channel order along the north edge
+matches the partition order.
+
+Routing uses M1 to M6 in the partition and M1 to M7 at the top. M8 and M9
+carry power only.
+
+Clocking
+--------
+
+The clock enters at the southwest corner, runs up the west strip to the spine
+and along it to the spine's centre, and branches as a balanced H-tree to the
+eight partition clock pins, with large buffers on M6 and M7. The spine's own
+registers hang on leaves whose latency matches a partition's pin latency plus
+its internal latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at the slow corner
+     - Value
+   * - Corner pin to partition pin
+     - 350 ps
+   * - Partition pin to flop or SRAM clock pin
+     - 200 ps
+   * - Margin to the 595 ps limit
+     - 45 ps
+
+Skew is counted over every register and SRAM clock pin of ``clk``, flat across
+both levels, and must stay within 100 ps. It is shared as 30 ps inside a
+partition with its SRAM pins, 30 ps among the top's registers, 30 ps for
+matching the two levels at the slow and fast corners, and 10 ps of margin.
+Each of the 16 SRAM clock pins of a partition gets its own leaf driver at its
+channel mouth, sized for the pin's 25 fF and balanced against the bank
+registers. The top's gated leaves are balanced with the rest, and the spine's
+leaf latency is matched to the routed partition's views.
+
+Power
+-----
+
+The partition has M1 and M2 rails, M5 and M6 straps and its supply pins on
+M6. The top adds M7 straps that land on the partition pins, and M8 and M9
+straps about 1.6 um wide. The static drop limit of 2.5% per rail is shared as
+0.7% inside a partition and 1.8% at the top, since the drops add. Each SRAM
+counts 2 mW.
+
+The top is fed through sources that stand for the chip's micro-bumps, each a
+16 um pad on the M9 straps. The 64 SRAMs alone give 128 mW over a die of
+0.096 mm2, 1.33 W/mm2, and about 5.9 W/mm2 in the bank strips. At 1.6 W/mm2 a
+grid fed by bumps 50 um apart on each rail dropped 1.3% with the pad modelled
+as points under it. The drop under a bump array scales roughly with the square
+of the pitch, so a pitch of 40 um per rail gives about 0.85% at that density,
+with rows placed over the bank strips where the current is densest. An early
+grid analysis on the top floorplan checks this before routing.
+
+Scan and test
+-------------
+
+All flops except the reset synchronizers' are scan flops, stitched by location
+after the first global placement, in chains of one clock domain each. Each
+partition has two chains. The top has two ``clk`` chains and one ``apb_pclk``
+chain and brings the sixteen partition chains to its own ports, nineteen in
+all. ``scan_en`` and ``test_mode`` are buffered only, never registered, since a
+registered enable would sit in a chain and drive its own scan enable. Clock
+gates are ICG cells behind a wrapper, with their test enable driven by
+``test_mode``. In test mode the reset synchronizers pass the raw reset.
+
+Kit update
+----------
+
+The frozen design uses the installed kit as it is. After sign-off a script
+builds the updated kit in the build folder from the installed one: every
+smallest-drive SLVT cell and every AOI or OAI gate with more than four inputs
+becomes dont-use, and wire capacitance per unit length is scaled by 1.10 on M1
+to M4 and 1.06 on M5 to M7, in the router's RC settings and in the extraction
+rules that sign-off reads. The ECO replaces every banned instance on the
+routed database of each level, repairs timing and routes the changed nets
+again. Macros, outlines and pins stay where they are, and at most 5% of the
+standard-cell instances change besides the replaced ones.
+
+Verification
+------------
+
+The reference model predicts the table, the worst-page lists, the merged list
+and the dump from a sequence of reports and commands. The self-checking
+testbench drives the top's ports, replays the model's directed cases, keeps
+its own scoreboard for timed traffic, and measures the throughput. The design
+asserts the report-to-write latency inside each partition. Each finding of the
+design review has the test or run named in the design review table.
