@@ -20,7 +20,7 @@ Parameters
      - Value
      - Meaning
    * - ``TRACKER_DEPTH``
-     - 32 (16 to 64 accepted)
+     - 64 (16 to 64 accepted)
      - Entries in each partition's worst-page list and in the merged list.
        It is set in one header that both levels include.
    * - Partitions
@@ -125,7 +125,8 @@ entry's new accumulated value (its score).
 
 * An index already listed takes its new score and moves ahead of every listed
   entry whose score is lower. Among equal scores the entry that reached that
-  score first stays ahead.
+  score first stays ahead, and an entry whose score does not change keeps its
+  place.
 * An index not listed enters if its score is larger than the smallest listed
   score (an empty slot counts as score 0), and the smallest entry leaves.
 * A score of 0 is never listed. Empty slots stand at the end of the list with
@@ -444,7 +445,9 @@ Where requests meet
    * - Background work and reports in one bank
      - Reports are never delayed. Aging, clear and dump reads use only bank
        slots that no report reads, at most one slot in sixteen while any report
-       has been taken in the last sixteen cycles.
+       has been taken in the last sixteen cycles. A burst whose reports all
+       address one bank holds the walker and the dump reads of that bank until
+       the burst ends, so a sweep, a clear or a dump beat then waits with it.
 
 Latency
 ~~~~~~~
@@ -626,7 +629,12 @@ earlier snapshot stream and its grants. The stream then has exactly
 ``wp_last`` on the final beat. The partition sends one beat for each
 ``wp_ready`` pulse, two to four cycles after it.
 
+A grant that arrives in the same cycle as ``wp_req`` counts for the new
+stream.
+
 ``dmp_req`` restarts the table stream at entry 0 and discards earlier grants.
+A grant in the same cycle as ``dmp_req`` counts for the new stream, and beats
+of reads issued before the restart are not sent.
 The stream has 1,024 beats, entry 0 first, with ``dmp_last`` on entry 1023.
 For each ``dmp_ready`` pulse the partition issues one read into its
 background lane and sends the beat when the read returns. A beat can take up
