@@ -165,7 +165,7 @@ Top ports
      - in
      - 1
      - async
-     - Core reset, active low
+     - Core reset, active low, synchronized inside
    * - ``rpt_valid``
      - in
      - 16
@@ -482,9 +482,13 @@ Resets
      - every ``clk`` register. An access in flight when ``apb_presetn`` falls
        may or may not take effect.
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Each may be asserted alone, or with the
-other in any order.
+Each reset pin is sampled by a two-stage synchronizer in its own domain, so
+the domain enters reset two or three of its clock cycles after the pin falls
+and leaves it two or three cycles after the pin rises. The domain's clock must
+run while its reset is low. Transfers that complete at a port before its
+domain has entered reset are lost with the reset. From the cycle in which the
+domain is in reset until it leaves it, no port of that domain accepts a
+transfer. Each reset may be asserted alone, or with the other in any order.
 
 After ``rst_n`` rises:
 

@@ -64,9 +64,12 @@ signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at
 FF. The SRAM has a typical view only, so its arcs carry a 10% derate.
 
 ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the ``apb_pclk``
-domain. Each is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Every other register has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. The interface
+domain. Each pin is sampled by a two-stage synchronizer in its own domain, and
+every register behind it has a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. Assertion is therefore synchronous too: with an
+asynchronously cleared synchronizer the raw pin would reach every register
+through the clear-to-output arc of the second stage, outside any synchronizer
+structure. The interface
 specification gives what each reset does, its minimum length and the first
 cycle after it.
 

@@ -5,21 +5,30 @@ module bet_reset_sync (
   output wire rst_n_out
 );
 
-  // asserted at once, released after two edges of clk
+  // the raw reset is sampled as data, so assertion and release both take two
+  // edges of clk and every register behind it sees a synchronous reset
   reg stage1;
   reg stage2;
+  wire functional;
 
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
-  // in test the port drives the reset directly, so scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // test bypass from kit cells, so synthesis cannot merge the raw reset into
+  // the logic that the synchronized reset feeds
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,93 @@
+Pisgah-BET integration notes
+============================
+
+Pisgah-BET is delivered as one hardened top, ``bet_top``, that contains eight
+copies of the hardened partition ``bet_part``. These notes give what the chip
+needs to place, clock, power and test it. Ports, registers and behaviour are
+specified in the Pisgah-BET interface specification.
+
+Placement
+---------
+
+The block is a rectangle of about 356 by 270 um. The report ports lie on the
+north edge in channel order, channel 0 at the west end, with the bits of each
+channel together. APB, the dump stream, the scan ports and ``rst_n`` lie on
+the west edge, from top to bottom in that order. ``clk`` enters at the
+southwest corner and should be driven from the clock generator beside that
+corner. Signal routing inside the block uses M1 to M7. M8 and M9 carry power
+only and may be continued over the block by the chip's grid.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``clk``
+     - 800 MHz in functional mode, 100 MHz in scan shift. The block's insertion
+       delay from the pin to its flops and SRAMs is at most 595 ps at the slow
+       corner.
+   * - ``apb_pclk``
+     - 100 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - Sampled by a two-stage synchronizer on ``clk``, which must run. Hold it
+       low for at least four ``apb_pclk`` cycles and four ``clk`` cycles.
+   * - ``apb_presetn``
+     - Sampled by a two-stage synchronizer on ``apb_pclk``, which must run.
+       Hold it low for at least three ``apb_pclk`` cycles.
+
+Both resets are synchronized inside the block. After ``rst_n`` rises the block
+initialises its tables for about 136 cycles, with ``rpt_ready`` low, before it
+takes reports.
+
+Port timing
+-----------
+
+Port budgets are counted from the mean clock arrival at the block's port
+registers, so the chip does not need to allow for the block's insertion delay
+on these paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+   * - ``rpt_valid``, ``rpt_data``
+     - input delay 560 ps (max), 0 ps (min)
+   * - ``rpt_ready``
+     - output delay 560 ps (max), 0 ps (min)
+   * - ``dump_tvalid``, ``dump_tdata``, ``dump_tlast``
+     - output delay 500 ps (max), 0 ps (min)
+   * - ``dump_tready``
+     - input delay 500 ps (max), 0 ps (min)
+   * - ``apb_*``
+     - 5 ns each way against ``apb_pclk``
+
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. Feed it
+from the chip's micro-bumps on the M9 straps. The block's static drop share is
+1.8% at the top and 0.7% inside each partition, with 2 mW counted for each of
+the 64 SRAMs.
+
+Scan
+----
+
+The block has nineteen scan chains. Chains 0 to 15 are the partitions' (chain
+``c`` is partition ``c/2``'s chain ``c%2``), chains 16 and 17 the top's
+``clk`` registers and chain 18 its ``apb_pclk`` registers. Hold ``scan_en``
+and ``test_mode`` at 0 in functional mode. In shift mode both are 1 and both
+clocks run at 100 MHz. The chains invert, since the kit's scan flops have
+inverted outputs only.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the abstract LEF, Liberty at the slow,
+typical and fast corners, the netlist, the SPEF and the SDC of each level into
+``build/handoff``.

@@ -1,0 +1,9 @@
+// behavioural model of the kit's inverter, for RTL simulation only
+module INVx1_ASAP7_75t_R (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
