@@ -1,0 +1,125 @@
+# standard-cell and macro area in um2, each plain flop counted as its scan twin
+proc netlist_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flops {}
+  foreach inst [plain_flops] {
+    dict set flops $inst 1
+  }
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $flops $inst] && [scan_twin $master] ne "NULL"} {
+      set master [scan_twin $master]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  list $cell_area $macro_area
+}
+
+proc macros_by_name {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$inst getName] $inst]
+    }
+  }
+  lmap item [lsort -dictionary -index 0 $macros] {lindex $item 1}
+}
+
+# spreads the pins evenly over the tracks of the layer between two points of
+# an edge, in the order given
+proc place_edge_pins {names edge layer from to length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  if {$edge in {south north}} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set low [expr {round($from * $dbu)}]
+  set high [expr {round($to * $dbu)}]
+  set free [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
+  set count [llength $names]
+  if {[llength $free] < $count} {
+    error "$count pins need more than the [llength $free] tracks of $layer between $from and $to um"
+  }
+
+  set width [expr {double([$tech_layer getWidth]) / $dbu}]
+  set step [expr {double([llength $free]) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {double([lindex $free [expr {int(($index + 0.5) * $step)}]]) / $dbu}]
+    switch $edge {
+      south {set location [list $along [expr {[$die yMin] / double($dbu) + $length / 2}]]}
+      north {set location [list $along [expr {[$die yMax] / double($dbu) - $length / 2}]]}
+      west {set location [list [expr {[$die xMin] / double($dbu) + $length / 2}] $along]}
+      east {set location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $along]}
+    }
+    if {$edge in {south north}} {
+      set size [list $width $length]
+    } else {
+      set size [list $length $width]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+proc bus_bits {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# gives each macro its own tie cell for its constant inputs, kept out of
+# repair, so that no tie cells or buffers crowd its pin channel
+proc tie_macro_pins {} {
+  set block [ord::get_db_block]
+  foreach inst [macros_by_name] {
+    set ties {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+        dict lappend ties $driver $iterm
+      }
+    }
+    set index 0
+    dict for {tie iterms} $ties {
+      set name "[$inst getName]_tie$index"
+      set own_tie [odb::dbInst_create $block [$tie getMaster] $name]
+      set own_net [odb::dbNet_create $block $name]
+      foreach output [$own_tie getITerms] {
+        if {[$output isOutputSignal]} {
+          $output connect $own_net
+        }
+      }
+      set old_net [[lindex $iterms 0] getNet]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $own_net
+      }
+      $own_net setDoNotTouch 1
+      if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+      incr index
+    }
+  }
+}
