@@ -1,0 +1,21 @@
+source flow/$::env(DESIGN)/setup.tcl
+set_thread_count $thread_count
+
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+set_dont_use $synth_dont_use
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs $reset_port
+
+read_rtl -top $design -include $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
+link_design $design
+read_sdc -read_dir /opt/signoff -read_dir constraints $flow_sdc
+
+synthesize -stages $build_dir/synth_stages
+write_netlist $build_dir/1_synth.v
+report_cell_usage > $build_dir/1_synth.cells.rpt
+report_checks > $build_dir/1_synth.timing.rpt
