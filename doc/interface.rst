@@ -485,10 +485,11 @@ Resets
 Each reset pin is sampled by a two-stage synchronizer in its own domain, so
 the domain enters reset two or three of its clock cycles after the pin falls
 and leaves it two or three cycles after the pin rises. The domain's clock must
-run while its reset is low. Transfers that complete at a port before its
-domain has entered reset are lost with the reset. From the cycle in which the
-domain is in reset until it leaves it, no port of that domain accepts a
-transfer. Each reset may be asserted alone, or with the other in any order.
+run while its reset is low. ``rpt_ready`` and ``dump_tvalid`` are also held
+low directly by ``rst_n``, and ``apb_pready`` and ``apb_pslverr`` by
+``apb_presetn``, so no transfer completes at a port while its reset pin is low
+or while its domain is in reset. Each reset may be asserted alone, or with the
+other in any order.
 
 After ``rst_n`` rises:
 

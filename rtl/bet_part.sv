@@ -193,8 +193,8 @@ module bet_part (
     .done_value   (dump_done_value)
   );
 
-  // The checks hold off while either reset is low, so that a random start
-  // state before the first edge does not trip them.
+  // The checks hold off while either reset is low and for five cycles after,
+  // so that a random start state before the first reset does not trip them.
   logic       port_taken;
   logic [9:0] port_index;
 
@@ -216,21 +216,28 @@ module bet_part (
     |-> $past(port_taken, 5));
 
   one_grant : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
-    !(rpt_ready[0] && rpt_ready[1]));
+    $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+    |-> !(rpt_ready[0] && rpt_ready[1]));
 
   // lanes on different banks
   one_reader : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
-    (report_read_bank & background_read_bank) == 8'd0);
+    $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+    |-> (report_read_bank & background_read_bank) == 8'd0);
 
   one_writer : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
-    (report_write_bank & background_write_bank) == 8'd0);
+    $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+    |-> (report_write_bank & background_write_bank) == 8'd0);
 
   dump_read_asked : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
-    background_dump |-> dump_request);
+    background_dump
+    && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+    |-> dump_request);
 
   // sweep_active covers the walker and its last write in the forwarding window,
   // so every value still in flight carries the current epoch when it toggles
   epoch_one_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
-    toggle |-> !sweep_active && (!report_done || report_done_epoch == epoch));
+    toggle
+    && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+    |-> !sweep_active && (!report_done || report_done_epoch == epoch));
 
 endmodule
