@@ -373,7 +373,11 @@ Status bits
 Commands
 ~~~~~~~~
 
-Every command waits until ``INIT_DONE`` is high.
+Every command waits until ``INIT_DONE`` is high. The status bit of a command
+(``SWEEP_BUSY`` or ``SWEEP_HELD``, ``CLEAR_BUSY``, ``MERGE_BUSY``,
+``DUMP_BUSY``) is already high when the APB write of ``CMD`` completes, so a
+``STATUS`` read after it never misses the command. Empty slots of the merged
+list read as all zero.
 
 ``SWEEP`` and the aging timer both make a sweep request. While ``AGE_EN`` is
 set, the timer makes a request every ``AGE_INTERVAL`` cycles; writing
