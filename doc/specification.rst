@@ -28,12 +28,12 @@ Levels
    * - Partition
      - ``bet_part``
      - 8 (``u_part0`` to ``u_part7``)
-     - 24,000 each
+     - 27,300 each (24,000 in the first plan)
      - 8 ``fakeregfile_128x64``
    * - Top
      - ``bet_top``
      - 1
-     - 14,000 of its own
+     - 30,500 of its own (14,000 in the first plan)
      - 8 ``bet_part``
 
 The partition is hardened once and placed eight times with no parameter
@@ -251,9 +251,40 @@ Size
 ----
 
 Cell counts are taken as placed: standard cells after placement and its
-repair, before the clock tree, without taps, fill or decap. The count at the
-first synthesis and as placed, the tracker depth chosen and the reason are
-recorded here once the first synthesis has run.
+repair, before the clock tree, without taps, fill or decap. The tracker depth
+moves the partition's size most, so the partition was synthesized and placed
+at three depths (run record "Partition size against tracker depth").
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACKER_DEPTH``
+     - Cells at synthesis
+     - Registers
+     - Cells as placed
+   * - 16
+     - 11,096
+     - 2,682
+     - 12,296
+   * - 32
+     - 15,740
+     - 3,643
+     - 17,287
+   * - 64
+     - 25,693
+     - 5,564
+     - 27,268
+
+No depth in the accepted range reaches the planned 24,000 cells exactly. Depth
+64 comes nearest and is chosen, so the planned size of the partition is
+corrected to about 27,300 cells as placed. The tracker is about 60% of it.
+
+The top's own logic came to about 25,800 cells at synthesis and 30,500 as
+placed, against 14,000 planned. Most of it is the sixteen four-entry slices
+(3,072 data registers), and the merge, whose list of 64 entries is built in a
+staging copy so that the readable list stays stable while a merge runs. The
+planned size of the top is corrected to about 30,500 cells, and the block to
+about 249,000 cells and 64 SRAMs as placed.
 
 Timing budgets
 --------------
