@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/bet_top.mk
+include ci.mk
 
 PART := bet_part
 PART_BUILD ?= build/$(PART)
@@ -21,12 +22,21 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 LOGS := $(PART_BUILD)/logs
 export BUILD_DIR := $(PART_BUILD)
 
-.PHONY: synth floorplan place picture equiv early check-floorplan ci-flow clean-part
+PART_VIEWS := $(PART_BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: synth floorplan place picture equiv early check-floorplan ci-flow clean-part \
+  cts route final views pictures part-checks
 
 synth: $(PART_BUILD)/1_synth.v
 floorplan: $(PART_BUILD)/2_floorplan.odb
 place: $(PART_BUILD)/3_place.odb
 picture: $(PART_BUILD)/3_place.png
+cts: $(PART_BUILD)/4_cts.odb
+route: $(PART_BUILD)/5_route.odb
+final: $(PART_BUILD)/6_final.gds
+views: $(PART_VIEWS)/$(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/$(PART).$(corner).lib)
+pictures: $(foreach stage,3_place 4_cts 5_route 6_final,$(PART_BUILD)/$(stage).png) $(PART_BUILD)/6_final.mouth.png
 equiv: $(PART_BUILD)/equiv/passed
 early: $(PART_BUILD)/early.passed
 check-floorplan: $(PART_BUILD)/3_place.def
@@ -43,11 +53,33 @@ $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/1_synth.v flow/$(PART)/floorplan.tc
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/2_floorplan.odb flow/$(PART)/place.tcl $(PART_SETUP) $(PART_SDC) $(FLOW_LIB)
 	$(call place_and_route,flow/$(PART)/place.tcl,$(LOGS)/3_place.log)
 
+$(PART_BUILD)/4_cts.odb: $(PART_BUILD)/3_place.odb flow/$(PART)/clock.tcl $(PART_SETUP) $(PART_SDC) $(FLOW_LIB)
+	$(call place_and_route,flow/$(PART)/clock.tcl,$(LOGS)/4_cts.log)
+
+$(PART_BUILD)/5_route.odb: $(PART_BUILD)/4_cts.odb flow/$(PART)/route.tcl $(PART_SETUP) $(PART_SDC) $(FLOW_LIB)
+	$(call place_and_route,flow/$(PART)/route.tcl,$(LOGS)/5_route.log)
+
+$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_route.odb flow/$(PART)/final.tcl flow/lib/stream_gds.py $(PART_SETUP) $(PART_SDC) $(FLOW_LIB)
+	$(call place_and_route,flow/$(PART)/final.tcl,$(LOGS)/6_final.log)
+
 $(PART_BUILD)/2_floorplan.def: $(PART_BUILD)/2_floorplan.odb ;
 $(PART_BUILD)/3_place.def $(PART_BUILD)/3_place.v: $(PART_BUILD)/3_place.odb ;
+$(PART_BUILD)/4_cts.def: $(PART_BUILD)/4_cts.odb ;
+$(PART_BUILD)/5_route.def: $(PART_BUILD)/5_route.odb ;
+$(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb ;
 
-$(PART_BUILD)/3_place.png: $(PART_BUILD)/3_place.def flow/$(PART)/picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(PART)/picture.tcl > $(LOGS)/3_place.png.log
+# views for the top, one corner a session
+$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/6_final.odb flow/$(PART)/views.tcl constraints/$(PART).views.sdc constraints/$(PART).common.sdc
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(call place_and_route,flow/$(PART)/views.tcl,$(LOGS)/views.$*.log)
+
+$(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART).slow.lib ;
+
+$(PART_BUILD)/%.png: $(PART_BUILD)/%.def flow/$(PART)/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(PART)/picture.tcl > $(LOGS)/$*.png.log
+
+$(PART_BUILD)/6_final.mouth.png: $(PART_BUILD)/6_final.def flow/$(PART)/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_MOUTH=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(PART)/picture.tcl > $(LOGS)/6_final.mouth.png.log
 
 # checks
 $(PART_BUILD)/equiv/passed: $(PART_BUILD)/3_place.v $(PART_BUILD)/1_synth.v $(EQUIV_FILES)
@@ -60,6 +92,18 @@ $(PART_BUILD)/early.passed: $(PART_BUILD)/3_place.def signoff/$(PART).toml signo
 	touch $@
 
 ci-flow: place equiv early check-floorplan
+
+# the specification's targets that sign-off does not measure
+part-checks: $(PART_BUILD)/2_floorplan.def $(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v
+	scripts/check_utilization.py --setup $(PART_SETUP) --def $(PART_BUILD)/2_floorplan.def
+	scripts/check_slvt.py --setup $(PART_SETUP) --def $(PART_BUILD)/6_final.def
+	scripts/count_bank_hold_buffers.py --setup $(PART_SETUP) --def $(PART_BUILD)/6_final.def
+	MODE=func sta -no_splash -exit scripts/check_bank_clock_slew.tcl > $(LOGS)/bank_clock_slew.func.log 2>&1 || \
+	  { grep '^bank clock slew\|rror' $(LOGS)/bank_clock_slew.func.log; exit 1; }
+	grep '^bank clock slew' $(LOGS)/bank_clock_slew.func.log
+	MODE=shift sta -no_splash -exit scripts/check_bank_clock_slew.tcl > $(LOGS)/bank_clock_slew.shift.log 2>&1 || \
+	  { grep '^bank clock slew\|rror' $(LOGS)/bank_clock_slew.shift.log; exit 1; }
+	grep '^bank clock slew' $(LOGS)/bank_clock_slew.shift.log
 
 clean-part:
 	rm -rf $(PART_BUILD)

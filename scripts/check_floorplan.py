@@ -12,8 +12,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
 
 
-def read_settings(setup):
-    script = "source %s\nforeach name {%s} { puts \"$name=[set $name]\" }\n" % (setup, " ".join(SETTINGS))
+def read_settings(setup, names=SETTINGS):
+    script = "source %s\nforeach name {%s} { puts \"$name=[set $name]\" }\n" % (setup, " ".join(names))
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("=", 1) for line in text.splitlines())
 

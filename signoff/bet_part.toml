@@ -3,7 +3,8 @@ design = "designs/bet_part.json"
 
 [files]
 synth = "build/bet_part/1_synth.v"
-def = "build/bet_part/3_place.def"
+def = "build/bet_part/6_final.def"
+gds = "build/bet_part/6_final.gds"
 
 [[mode]]
 name = "func"

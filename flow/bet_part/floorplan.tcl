@@ -78,6 +78,7 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
       place_macro -macro_name [$bank getName] -orientation $orient -exact \
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin] - $drop) / $dbu}]]
     }
+    centre_pins_between_tracks $bank $bank_access_layer
     $bank setPlacementStatus FIRM
     set box [$bank getBBox]
     puts [format "bank: %s %s at %.3f %.3f" [$bank getName] [$bank getOrient] \
@@ -127,10 +128,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the banks' supply pins are M4 bars across their width, joined to the M5 straps above
+# the banks' supply pins are M4 bars across their width, too thin to carry a
+# bank's current far. The core pitch leaves one strap pair at any place over
+# a bank, so each bank gets three pairs of its own, the middle one astride
+# its centre, and none near its pin edge.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells [$bank_master getName] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $bank_strap_pitch -offset $bank_strap_offset -number_of_straps 3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
 
 # pins

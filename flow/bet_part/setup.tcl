@@ -50,6 +50,7 @@ set height_per_width 1.5
 set core_margin 1.08
 set channel_width 3.5
 set bank_pin_layer M4
+set bank_access_layer M5
 set macro_halo 1.0
 set mouth_rows 8
 set mouth_width 12.0
@@ -62,7 +63,7 @@ set pin_length 0.192
 set pin_margin 1.08
 set clock_gap 1.0
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 
 # power grid
 set rail_width 0.018
@@ -74,9 +75,50 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
+# pairs at 2.0, 4.0 and 6.0 um into a bank, the middle one about its centre (4.18 um)
+set bank_strap_pitch 2.0
+set bank_strap_offset 2.024
 
 # placement
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_chains {0 1}
+
+# clock tree
+# LVT buffers and wires priced as M5, where the tree is routed
+set timing_corners {slow typical fast}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set tree_skew 20
+set bank_clock_driver BUFx6f_ASAP7_75t_L
+set bank_clock_drivers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# timing repair
+set setup_margin 10
+set hold_margin 5
+# a pin's clock uncertainty replaces the clock's, so the bank clock pins get
+# the SDC's 8 ps of hold uncertainty and 10 ps of margin
+set bank_hold_uncertainty 18
+
+# routing
+set rcx_rules $platform_dir/rcx_patterns.rules
+set top_routing_layer M6
+set route_passes 3
+# plain fillers only, since decap cells placed after routing can break spacing to wires
+set filler_cells {}
+foreach flavour {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# final views
+set cell_gds {}
+foreach flavour {L R SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+set layer_map $platform_dir/KLayout/asap7.lyt
+# the kit has no layout for the register file, so it stays an empty cell
+set empty_cells {fakeregfile_.*}
+set views_sdc constraints/$design.views.sdc

@@ -110,3 +110,15 @@ proc report_cell_counts {} {
   set shares [lmap {flavour count} $flavours {format "%s %.1f%%" $flavour [expr {100.0 * $count / $cells}]}]
   puts "cells: $cells standard cells and $macros macros ([join $shares {, }])"
 }
+
+proc report_corner_slacks {corners} {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts [format "slack %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $corner {*}$figures]
+  }
+}

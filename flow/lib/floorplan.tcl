@@ -103,7 +103,9 @@ proc tie_macro_pins {} {
     dict for {tie iterms} $ties {
       set name "[$inst getName]_tie$index"
       set own_tie [odb::dbInst_create $block [$tie getMaster] $name]
-      set own_net [odb::dbNet_create $block $name]
+      # a net that shares its name with an instance loses its parasitics in
+      # the SPEF reader, so the net takes a name of its own
+      set own_net [odb::dbNet_create $block "[$inst getName]_constant$index"]
       foreach output [$own_tie getITerms] {
         if {[$output isOutputSignal]} {
           $output connect $own_net
@@ -122,4 +124,30 @@ proc tie_macro_pins {} {
       incr index
     }
   }
+}
+
+# moves a macro along x until its pins lie midway between two tracks of the
+# vertical layer above them. A via that lands right on such a pin reaches past
+# it towards the macro's obstruction and breaks the spacing rule.
+proc centre_pins_between_tracks {inst layer} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  lassign [lrange [$grid getGridX] 0 1] first second
+  set pitch [expr {$second - $first}]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      dict set xs [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+  if {[dict size $xs] != 1} {
+    error "[$inst getName] has its pins at [dict size $xs] places along x"
+  }
+  set centre [lindex [dict keys $xs] 0]
+  set phase [expr {($centre - $first) % $pitch}]
+  set shift [expr {$pitch / 2 - $phase}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
 }
