@@ -13,11 +13,21 @@
     "rtl/bet_dump_rd.sv",
     "rtl/bet_part.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bet_tb",
     "files": [
@@ -30,17 +40,46 @@
       "rtl/bet_top.sv",
       "tb/bet_tb.sv"
     ],
-    "inc": ["tb", "rtl"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb",
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=hazard",
+      "+test=aging",
+      "+test=start +sram_fill=ones",
+      "+test=start +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=23 +pclk_ns=10.07 +pclk_phase_ns=6.1",
+      "+test=cases +cases=forward_saturate,merge_mix,halve_drain,evict_halve,sweep_age,clear_refill",
+      "+test=lists"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bet_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bet_part/setup.tcl", "sdc": ["constraints/bet_part.func.sdc"]},
-  "goal": {"figure": "bench_partition_burst_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bet_part/setup.tcl",
+    "sdc": [
+      "constraints/bet_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_partition_burst_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,6 +41,7 @@ module bet_tb;
   localparam integer SOURCE_RANDOM = 2;
   localparam integer SOURCE_ROTATE = 3;
   localparam integer SOURCE_FOLLOW = 4;
+  localparam integer SOURCE_TRAIL = 5;
 
   localparam integer REFERENCE_TABLE = 0;
   localparam integer REFERENCE_CASE = 1;
@@ -66,6 +67,14 @@ module bet_tb;
 
   // reports this far apart reach a partition in the order seen at the port
   localparam integer ORDER_MARGIN = 32;
+
+  // With a report every 18 cycles, the walker of an otherwise idle partition
+  // takes the three slots before each report, bank 0 first. Reports to every
+  // other word from word 35 on then catch up with it and land two and three
+  // slots after its write to the same entry, wherever it started.
+  localparam integer TRAIL_SPACING = 18;
+  localparam integer TRAIL_LEAD = 35;
+  localparam [9:0]   TRAIL_PARK = 10'd1015;
 
   // ports
   logic           clk;
@@ -151,6 +160,8 @@ module bet_tb;
   logic [9:0]  index_set [CHANNELS][SET_SIZE];
   integer      index_set_size [CHANNELS];
   integer      follow_span [CHANNELS];
+  integer      trail_word [CHANNELS];
+  bit          trail_on;
   bit          zero_bits;
 
   // port statistics
@@ -361,6 +372,7 @@ module bet_tb;
         position = dump_count;
         if (!dump_expected || position / ENTRIES != channel / 2 || position % ENTRIES > ENTRIES - 32) return 1'b0;
       end
+      SOURCE_TRAIL: if (trail_on && trail_word[channel] >= ENTRIES / 8) return 1'b0;
       default: ;
     endcase
     if (offer_spacing[channel] > 0 && cycle - last_offer[channel] < offer_spacing[channel]) return 1'b0;
@@ -379,6 +391,11 @@ module bet_tb;
       end
       SOURCE_ROTATE: index = index_set[channel][random_below(index_set_size[channel])];
       SOURCE_FOLLOW: index = 10'((dump_count % ENTRIES) + random_below(follow_span[channel]));
+      SOURCE_TRAIL: begin
+        if (!trail_on) return {8'(random_value()), 16'(random_value()), 14'd0, TRAIL_PARK};
+        index = 10'(8 * trail_word[channel]);
+        trail_word[channel] = trail_word[channel] + 2;
+      end
       default: begin
         if (repeat_percent[channel] > 0 && random_below(100) < repeat_percent[channel])
           index = last_index[channel];
@@ -935,14 +952,29 @@ module bet_tb;
     work(WORK_COMPARE, what);
   endtask
 
+  // reports go on with zero corrected bits, so the scores hold still while the lists are copied
+  task automatic merge_held(input string what);
+    zero_bits = 1'b1;
+    wait_cycles(64);
+    run_merge(what);
+    work(WORK_EXPECT, "");
+    zero_bits = 1'b0;
+    read_merged_list();
+    work(WORK_COMPARE, what);
+  endtask
+
   // dumps
-  task automatic dump_begin(input integer ready_percent);
+  task automatic dump_arm(input integer ready_percent);
     dump_count = 0;
     dump_unchecked = 0;
     dump_ready_percent = ready_percent;
     history_generation = history_generation + 1;
     history_on = 1'b1;
     dump_expected = 1'b1;
+  endtask
+
+  task automatic dump_begin(input integer ready_percent);
+    dump_arm(ready_percent);
     wait_cycles(64);
     write_register(ADDR_CMD, CMD_DUMP);
     dump_start_cycle = cycle;
@@ -1131,14 +1163,7 @@ module bet_tb;
     join_none
     wait_sweeps_done(60000, "workload, first sweep under load");
 
-    // scores hold still while the lists are copied
-    zero_bits = 1'b1;
-    wait_cycles(64);
-    run_merge("workload, merge under load");
-    work(WORK_EXPECT, "");
-    zero_bits = 1'b0;
-    read_merged_list();
-    work(WORK_COMPARE, "workload, merge under load");
+    merge_held("workload, merge under load");
 
     // each entry is reported on one channel only while the dump runs, so the
     // order of its values is the order seen at the port
@@ -1251,6 +1276,7 @@ module bet_tb;
   endfunction
 
   task automatic test_hazard();
+    logic [31:0] status;
     logic [9:0] index;
     integer     channel;
     integer     length;
@@ -1353,6 +1379,36 @@ module bet_tb;
     wait_sweeps_done(60000, "hazard, sweep under reports");
     stop_sources("hazard, sweep");
     quiet_checks("hazard, after the sweep");
+
+    // reports two and three slots behind the walker, on entries whose halved
+    // iteration count is odd
+    write_register(ADDR_CMD, CMD_CLEAR);
+    wait_status(CLEAR_BUSY, 32'd0, 8000, "hazard, clear before the walker trail", status);
+    table_clear();
+    for (int part = 0; part < PARTITIONS; part++) begin
+      source_mode[2 * part] = SOURCE_QUEUE;
+      for (int word = 0; word < ENTRIES / 8; word++)
+        push_report(2 * part, {8'(4 * random_below(64) + 2 + random_below(2)), 16'(random_value()),
+                               14'(1 + random_below(4095)), 10'(8 * word)});
+    end
+    drain("hazard, bank 0 filled");
+    for (int part = 0; part < PARTITIONS; part++) begin
+      source_mode[2 * part] = SOURCE_TRAIL;
+      trail_word[2 * part] = TRAIL_LEAD;
+      bits_limit[2 * part] = 4095;
+      set_offer(2 * part, 100, TRAIL_SPACING);
+      field_mask[part * ENTRIES + integer'(TRAIL_PARK)] = 64'h0000_000F_FFFF_FFFF;
+    end
+    wait_cycles(200);
+    write_register(ADDR_CMD, CMD_SWEEP);
+    table_halve();
+    trail_on = 1'b1;
+    read_register(ADDR_STATUS, status);
+    if (status[1] !== 1'b1) fail($sformatf("STATUS %h after a sweep command with the walker trail, expected SWEEP_BUSY", status));
+    wait_sweeps_done(20000, "hazard, sweep with the walker trail");
+    stop_sources("hazard, walker trail");
+    trail_on = 1'b0;
+    quiet_checks("hazard, after the walker trail");
   endtask
 
   // aging and clear
@@ -1540,6 +1596,46 @@ module bet_tb;
     quiet_checks("aging, clear before a held sweep");
   endtask
 
+  // one partition loaded at a time, so that its whole list reaches the merged list
+  task automatic load_partition(input integer part);
+    for (int channel = 2 * part; channel <= 2 * part + 1; channel++) begin
+      source_random(channel, (97 * part) % 800, 160, 1, 15, 4095);
+      set_offer(channel, 100, 0);
+    end
+  endtask
+
+  task automatic test_lists();
+    logic [31:0] status;
+    string       what;
+    power_up();
+    for (int part = 0; part < PARTITIONS; part++) begin
+      what = $sformatf("lists, partition %0d", part);
+      load_partition(part);
+      wait_cycles(400);
+      merge_held({what, " in a burst"});
+      merge_held({what, " later in the burst"});
+
+      // The sweep starts while reports that leave the scores alone go on, to
+      // halve the list with insertions in flight. The order decides the other
+      // fields of those entries, so this run checks only the lists.
+      zero_bits = 1'b1;
+      wait_cycles(64);
+      sweep_quiet({what, ", sweep"});
+      wait_cycles(64);
+      stop_sources(what);
+      zero_bits = 1'b0;
+      wait_sweeps_done(8000, {what, ", sweep"});
+      load_partition(part);
+      wait_cycles(200);
+      merge_held({what, " after a sweep"});
+      stop_sources(what);
+
+      write_register(ADDR_CMD, CMD_CLEAR);
+      wait_status(CLEAR_BUSY, 32'd0, 8000, {what, ", clear"}, status);
+      table_clear();
+    end
+  endtask
+
   // start with every channel valid
   task automatic test_start();
     logic [31:0] status;
@@ -1549,11 +1645,25 @@ module bet_tb;
       source_mode[channel] = SOURCE_QUEUE;
       push_report(channel, {8'd3, 16'd77, 14'(15000 + channel), 10'(900 + channel)});
     end
-    power_up();
+    both_reset_pulse();
+    reset_checks = 1'b1;
+
+    // a dump written during init waits for it
+    while (pclk_count < core_rise_pclk + 5) @(posedge apb_pclk);
+    dump_arm(100);
+    write_register(ADDR_CMD, CMD_DUMP);
+    dump_start_cycle = cycle;
+    if (cycle - core_rise_cycle >= READY_EARLIEST)
+      fail($sformatf("start: the dump command ended %0d cycles after rst_n, not during init", cycle - core_rise_cycle));
+    read_register(ADDR_STATUS, status);
+    if (status[6] !== 1'b1) fail($sformatf("STATUS %h after a dump command during init, expected DUMP_BUSY", status));
+    wait_ready();
+    read_depth();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (transfer_count[channel] == 0 || first_transfer[channel] != ready_rise[channel])
         fail($sformatf("channel %0d, valid since reset, did not transfer when rpt_ready rose", channel));
     end
+    dump_end(40000, "start, dump written during init");
 
     // hot entries: eight a channel, disjoint between the two channels
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1561,13 +1671,7 @@ module bet_tb;
       set_offer(channel, 100, 0);
     end
     wait_cycles(300);
-    zero_bits = 1'b1;
-    wait_cycles(64);
-    run_merge("start, merge in the burst");
-    work(WORK_EXPECT, "");
-    zero_bits = 1'b0;
-    read_merged_list();
-    work(WORK_COMPARE, "start, merge in the burst");
+    merge_held("start, merge in the burst");
     for (int slot = 0; slot < depth; slot++) begin
       saved_entry[slot] = merged_entry[slot];
       saved_score[slot] = merged_score[slot];
@@ -1916,6 +2020,7 @@ module bet_tb;
       last_index[channel] = 10'd0;
       index_set_size[channel] = 1;
       follow_span[channel] = 1;
+      trail_word[channel] = 0;
       for (int slot = 0; slot < SET_SIZE; slot++) index_set[channel][slot] = 10'd0;
       transfer_count[channel] = 0;
       first_transfer[channel] = -1;
@@ -1970,6 +2075,7 @@ module bet_tb;
     burst_on = 300;
     burst_off = 40;
     next_pair = 0;
+    trail_on = 1'b0;
     for (int entry = 0; entry < TABLE_SIZE; entry++) begin
       history_tag[entry] = 0;
       history_count[entry] = 0;
@@ -1992,6 +2098,7 @@ module bet_tb;
       "hazard": test_hazard();
       "aging": test_aging();
       "start": test_start();
+      "lists": test_lists();
       "resets": test_resets();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
