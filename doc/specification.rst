@@ -278,6 +278,9 @@ at three depths (run record "Partition size against tracker depth").
 No depth in the accepted range reaches the planned 24,000 cells exactly. Depth
 64 comes nearest and is chosen, so the planned size of the partition is
 corrected to about 27,300 cells as placed. The tracker is about 60% of it.
+After the tracker's insert was restructured for timing (run record "Tracker
+insert restructured") the partition synthesizes to 23,476 cells and places
+at 27,204, so the correction stands.
 
 The top's own logic came to about 25,800 cells at synthesis and 30,500 as
 placed, against 14,000 planned. Most of it is the sixteen four-entry slices
