@@ -74,6 +74,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n follows no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
+# rst_n also holds rpt_ready and dump_tvalid low at once; the bounds cover their budgets outside as well
+set_max_delay 1810 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rpt_ready[*]}]
+# the same for dump_tvalid, whose budget outside is 500 ps
+set_max_delay 1750 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports dump_tvalid]
 # apb_presetn is asynchronous and enters its reset synchronizer, so it is bounded instead of budgeted
 set_max_delay 1250 -ignore_clock_latency -from [get_ports apb_presetn]
 # apb_presetn follows no clock, so it has no hold check

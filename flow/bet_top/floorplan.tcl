@@ -26,11 +26,13 @@ set part_width [expr {double([$part_master getWidth]) / $dbu}]
 set part_height [expr {double([$part_master getHeight]) / $dbu}]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
 
 set column_step [snap_up [expr {$part_width + $channel_width}] $column_grid]
 set west_edge [snap_up $west_strip $column_grid]
 set north_row_y [snap_up [expr {$part_height + $spine}] $row_height]
-set die_width [snap_up [expr {$west_edge + 3 * $column_step + $part_width}] $column_grid]
+# the core ends on a whole site, so the east column must too
+set die_width [snap_up [expr {$west_edge + 3 * $column_step + $part_width}] $site_width]
 set die_height [snap_up [expr {$north_row_y + $part_height + $north_strip}] $row_height]
 # the core stops two rows short of the north edge, so the supply vias of the
 # last row keep clear of the report pins
@@ -41,6 +43,8 @@ source $track_script
 puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, west strip %.3f um, channels %.3f um, spine %.3f um, north strip %.3f um" \
   $die_width $die_height $part_width $part_height $west_edge [expr {$column_step - $part_width}] \
   [expr {$north_row_y - $part_height}] [expr {$die_height - $north_row_y - $part_height}]]
+
+puts "scan: [scan_replace_flops scan_en $unscanned_flops] flops replaced by their scan twins"
 
 # partitions
 # partition 2k stands in the north row of column k and 2k+1 below it,
@@ -78,6 +82,20 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tapcell_master -endcap_master $tapcell_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# pockets
+# the west strip beside each row of partitions and the north strip are open
+# only at their ends, so logic placed there would crowd their few tracks; soft
+# blockages keep the placer out and leave them to port and clock buffers
+set north_top [expr {round(($north_row_y + $part_height) * $dbu)}]
+set west_right [expr {round($west_edge * $dbu)}]
+set die_right [expr {round($die_width * $dbu)}]
+set die_top [expr {round($die_height * $dbu)}]
+foreach box [list [list 0 0 $west_right $south_top] [list 0 $north_bottom $west_right $north_top] \
+                 [list 0 $north_top $die_right $die_top]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -87,8 +105,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}]
-add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
-add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
+# the rails alternate halfway along each pitch; M9 has a pair of straps of
+# each rail under every bump column
+add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing [expr {$m8_strap_pitch / 2 - $upper_strap_width}] \
+  -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
+foreach side {-1 1} {
+  add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing [expr {$m9_strap_pitch / 2 - $upper_strap_width}] \
+    -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4 + $side * $m9_pair_gap / 2}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 # the top has no M5 or M6 straps, so the rails climb straight to M7
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $v6_cut_pitch

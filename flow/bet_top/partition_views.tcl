@@ -22,6 +22,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 source constraints/bet_part.common.sdc
 source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+# a layout with a tree gives the view its latency inside the partition
+if {![string match *3_place* $::env(PARTITION_DB)]} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 file mkdir $view_dir

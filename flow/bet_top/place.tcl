@@ -11,15 +11,44 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# port buffers
-# the test controls are held by case analysis, which buffer_ports passes over
-buffer_ports -buffer_cell $port_buffer
-foreach name {scan_en test_mode} {
-  insert_buffer -net $name -buffer_cell $port_buffer -buffer_name ${name}_port_buffer
+# scan order
+# a first placement gives the flop locations that the chains follow
+global_placement -density $place_density
+scan_stitch_chains $core_chains clk $scan_out_buffer
+scan_stitch_chains $apb_chains apb_pclk $scan_out_buffer
+check_scan_stitched
+
+# a chain that ended on a synchronizer's first stage would hand that stage's
+# output to a port beside its second stage, so such a stage trades places with
+# the flop before it
+set block [ord::get_db_block]
+foreach chain [concat $core_chains $apb_chains] {
+  set out_pin [[$block findInst scan_out_buffer_$chain] findITerm A]
+  set last [net_driver [$out_pin getNet]]
+  if {![string match *_sync.stage1* [$last getName]]} {
+    continue
+  }
+  set last_in [$last findITerm SI]
+  set before [net_driver [$last_in getNet]]
+  set before_in [$before findITerm SI]
+  set into_before [$before_in getNet]
+  set from_before [$last_in getNet]
+  set from_last [$out_pin getNet]
+  foreach iterm [list $before_in $last_in $out_pin] {
+    $iterm disconnect
+  }
+  $last_in connect $into_before
+  $before_in connect $from_last
+  $out_pin connect $from_before
+  puts "scan chain $chain: [$before getName] now ends it, after [$last getName]"
+  if {[string match *_sync.stage1* [$before getName]]} {
+    error "scan chain $chain still ends on [$before getName]"
+  }
 }
 
 # timing-driven placement and electrical repair
-global_placement -timing_driven -density $place_density
+buffer_ports -buffer_cell $port_buffer
+global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -45,6 +74,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_cell_counts
 
 save_stage $build_dir/3_place
 write_verilog $build_dir/3_place.v

@@ -1,0 +1,96 @@
+set corner $::env(FLAT_CORNER)
+set insertion_limit 595
+set skew_limit 100
+
+# libraries of both levels at this corner
+source flow/bet_part/setup.tcl
+set libs [concat $slow_libs $macro_libs]
+source flow/bet_top/setup.tcl
+foreach lib $slow_libs {
+  if {$lib ni $libs} {
+    lappend libs $lib
+  }
+}
+set corner_tag [dict get {slow _SS_ typical _TT_ fast _FF_} $corner]
+foreach lib $libs {
+  read_liberty [string map [list _SS_ $corner_tag] $lib]
+}
+
+# both netlists, linked flat
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+# openroad flattens unless told to keep the hierarchy, which -path needs
+if {[info commands ord::get_db] ne ""} {
+  link_design -hier bet_top
+} else {
+  link_design bet_top
+}
+
+# parasitics, the partition's file once for each instance
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == bet_part"] {get_full_name $cell}]]
+if {[llength $partitions] != 8} {
+  puts "flat: 8 partitions expected, [llength $partitions] found"
+  exit 1
+}
+foreach partition $partitions {
+  read_spef -path $partition $::env(FLAT_PART_SPEF)
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
+# functional constraints after the tree
+set ::clock_tree_built 1
+read_sdc constraints/bet_top.func.sdc
+set_propagated_clock [all_clocks]
+# the register file has a typical view only, so its arcs carry twice the
+# derate, as in the partition's own constraints
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# setup and hold across the hierarchy
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay max -through [get_pins u_part*/*] -format full_clock_expanded -digits 1
+report_checks -path_delay min -through [get_pins u_part*/*] -format full_clock_expanded -digits 1
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+
+# clock insertion at every flop and register file clock pin of clk
+set sinks {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set file_pins 0
+foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+  foreach pin [get_pins -of_objects $cell -filter "name == wclk || name == rclk"] {
+    dict set sinks [get_full_name $pin] $pin
+    incr file_pins
+  }
+}
+set latest ""
+set earliest ""
+dict for {name pin} $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$latest eq "" || $arrival > [lindex $latest 0]} {
+    set latest [list $arrival $name]
+  }
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+    set earliest [list $arrival $name]
+  }
+}
+set insertion [lindex $latest 0]
+set skew [expr {$insertion - [lindex $earliest 0]}]
+
+puts [format "flat: %s corner, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $corner [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $setup_tns] \
+  [sta::time_sta_ui $hold_slack] [sta::time_sta_ui $hold_tns]]
+puts [format "flat: %d clock pins of clk, %d of them at register files" [dict size $sinks] $file_pins]
+puts [format "flat: latest %.1f ps at %s" {*}$latest]
+puts [format "flat: earliest %.1f ps at %s" {*}$earliest]
+puts [format "flat: insertion %.1f ps (limit %d), skew %.1f ps (limit %d)" $insertion $insertion_limit $skew $skew_limit]
+if {$insertion > $insertion_limit || $skew > $skew_limit} {
+  puts "flat: FAIL at the $corner corner"
+  exit 1
+}
+puts "flat: PASS at the $corner corner"
