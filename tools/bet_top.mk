@@ -1,48 +1,126 @@
 BET_TOP_BUILD := build/bet_top
 BET_TOP_LOGS := $(BET_TOP_BUILD)/logs
-BET_TOP_VIEWS := $(BET_TOP_BUILD)/abstract
 BET_TOP_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=4
 BET_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BET_TOP_SDC := $(wildcard constraints/bet_top.*.sdc)
 BET_TOP_SETUP := flow/bet_top/setup.tcl $(wildcard flow/lib/*.tcl)
+BET_TOP_LAYOUT = laypnr -threads 4 -no_splash -exit
 
-# the latest layout of the partition that the top's views are written from
-BET_PART_DB ?= build/bet_part/3_place.odb
+# the partition's own views once its flow has written them, else the top's
+# own, written from the partition's latest layout
+BET_PART_DB ?= $(firstword $(wildcard $(addprefix build/bet_part/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+BET_TOP_OWN_VIEWS := $(BET_TOP_BUILD)/abstract
+BET_PART_VIEWS := $(if $(wildcard build/bet_part/views/bet_part.lef),build/bet_part/views,$(BET_TOP_OWN_VIEWS))
+BET_TOP_VIEW_FILES := $(addprefix $(BET_PART_VIEWS)/bet_part.,lef slow.lib typical.lib fast.lib)
 
-.PHONY: bet_top-views bet_top-synth bet_top-floorplan bet_top-place bet_top-picture bet_top-early
+.PHONY: bet_top-views bet_top-synth bet_top-floorplan bet_top-place bet_top-cts bet_top-route bet_top-final \
+  bet_top-gds bet_top-pictures bet_top-early bet_top-flat
 
-bet_top-views: $(BET_TOP_VIEWS)/bet_part.lef $(BET_TOP_VIEWS)/bet_part.typical.lib $(BET_TOP_VIEWS)/bet_part.fast.lib
+bet_top-views: $(addprefix $(BET_TOP_OWN_VIEWS)/bet_part.,lef slow.lib typical.lib fast.lib)
 bet_top-synth: $(BET_TOP_BUILD)/1_synth.v
 bet_top-floorplan: $(BET_TOP_BUILD)/2_floorplan.odb
 bet_top-place: $(BET_TOP_BUILD)/3_place.odb
-bet_top-picture: $(BET_TOP_BUILD)/3_place.png
+bet_top-cts: $(BET_TOP_BUILD)/4_cts.odb
+bet_top-route: $(BET_TOP_BUILD)/5_route.odb
+bet_top-final: $(BET_TOP_BUILD)/6_final.odb
+bet_top-gds: $(BET_TOP_BUILD)/6_final.gds
+$(BET_TOP_BUILD)/6_final.gds $(BET_TOP_BUILD)/6_final.v $(BET_TOP_BUILD)/6_final.spef: $(BET_TOP_BUILD)/6_final.odb ;
+bet_top-pictures: $(addprefix $(BET_TOP_BUILD)/,3_place.png 4_cts.png 6_final.png 3_place.detail.png 4_cts.detail.png 6_final.detail.png)
 
-# partition views, one corner a session; the slow session also writes the abstract
-$(BET_TOP_VIEWS)/bet_part.slow.lib: $(BET_PART_DB) flow/bet_top/partition_views.tcl flow/bet_part/setup.tcl constraints/bet_part.common.sdc
+# the top's own partition views, one corner a session; the slow session also
+# writes the abstract
+$(BET_TOP_OWN_VIEWS)/bet_part.%.lib: $(BET_PART_DB) flow/bet_top/partition_views.tcl flow/bet_part/setup.tcl constraints/bet_part.common.sdc
 	mkdir -p $(BET_TOP_LOGS)
-	$(BET_TOP_ENV) VIEW_CORNER=slow PARTITION_DB=$(BET_PART_DB) laypnr -threads 4 -no_splash -exit flow/bet_top/partition_views.tcl > $(BET_TOP_LOGS)/views_slow.log 2>&1
+	$(BET_TOP_ENV) VIEW_CORNER=$* PARTITION_DB=$(BET_PART_DB) $(BET_TOP_LAYOUT) flow/bet_top/partition_views.tcl > $(BET_TOP_LOGS)/views_$*.log 2>&1
 
-$(BET_TOP_VIEWS)/bet_part.lef: $(BET_TOP_VIEWS)/bet_part.slow.lib
-
-$(BET_TOP_VIEWS)/bet_part.%.lib: $(BET_PART_DB) flow/bet_top/partition_views.tcl flow/bet_part/setup.tcl constraints/bet_part.common.sdc
-	mkdir -p $(BET_TOP_LOGS)
-	$(BET_TOP_ENV) VIEW_CORNER=$* PARTITION_DB=$(BET_PART_DB) laypnr -threads 4 -no_splash -exit flow/bet_top/partition_views.tcl > $(BET_TOP_LOGS)/views_$*.log 2>&1
+$(BET_TOP_OWN_VIEWS)/bet_part.lef: $(BET_TOP_OWN_VIEWS)/bet_part.slow.lib
 
 # synthesis, with the partition as a black box timed by its slow view
-$(BET_TOP_BUILD)/1_synth.v: $(BET_TOP_RTL) $(BET_TOP_SDC) $(BET_TOP_SETUP) tools/bet_top_synth.tcl $(BET_TOP_VIEWS)/bet_part.slow.lib
+$(BET_TOP_BUILD)/1_synth.v: $(BET_TOP_RTL) $(BET_TOP_SDC) $(BET_TOP_SETUP) tools/bet_top_synth.tcl $(BET_PART_VIEWS)/bet_part.slow.lib
 	mkdir -p $(BET_TOP_LOGS)
 	$(BET_TOP_ENV) RTL_INCLUDE=rtl RTL_FILES="$(BET_TOP_RTL)" gatesyn tools/bet_top_synth.tcl > $(BET_TOP_LOGS)/1_synth.log 2>&1
 
-$(BET_TOP_BUILD)/2_floorplan.odb: $(BET_TOP_BUILD)/1_synth.v $(BET_TOP_VIEWS)/bet_part.lef flow/bet_top/floorplan.tcl $(BET_TOP_SETUP)
-	$(BET_TOP_ENV) laypnr -threads 4 -no_splash -exit flow/bet_top/floorplan.tcl > $(BET_TOP_LOGS)/2_floorplan.log 2>&1
+# layout stages
+$(BET_TOP_BUILD)/2_floorplan.odb: $(BET_TOP_BUILD)/1_synth.v $(BET_PART_VIEWS)/bet_part.lef flow/bet_top/floorplan.tcl $(BET_TOP_SETUP)
+	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/floorplan.tcl > $(BET_TOP_LOGS)/2_floorplan.log 2>&1
 
 $(BET_TOP_BUILD)/3_place.odb: $(BET_TOP_BUILD)/2_floorplan.odb flow/bet_top/place.tcl
-	$(BET_TOP_ENV) laypnr -threads 4 -no_splash -exit flow/bet_top/place.tcl > $(BET_TOP_LOGS)/3_place.log 2>&1
+	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/place.tcl > $(BET_TOP_LOGS)/3_place.log 2>&1
 
-$(BET_TOP_BUILD)/3_place.png: $(BET_TOP_BUILD)/3_place.odb flow/bet_top/picture.tcl
-	LAYOUT_DEF=$(BET_TOP_BUILD)/3_place.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit -threads 4 flow/bet_top/picture.tcl > $(BET_TOP_LOGS)/picture.log 2>&1
+$(BET_TOP_BUILD)/4_cts.odb: $(BET_TOP_BUILD)/3_place.odb flow/bet_top/clock.tcl flow/bet_top/trunk.tcl $(BET_TOP_VIEW_FILES)
+	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/clock.tcl > $(BET_TOP_LOGS)/4_cts.log 2>&1
+
+$(BET_TOP_BUILD)/5_route.odb: $(BET_TOP_BUILD)/4_cts.odb flow/bet_top/route.tcl
+	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/route.tcl > $(BET_TOP_LOGS)/5_route.log 2>&1
+
+$(BET_TOP_BUILD)/6_final.odb: $(BET_TOP_BUILD)/5_route.odb flow/bet_top/final.tcl
+	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/final.tcl > $(BET_TOP_LOGS)/6_final.log 2>&1
+
+$(BET_TOP_BUILD)/%.def: $(BET_TOP_BUILD)/%.odb ;
+
+# pictures, of the whole die and of the spine's west end and the west strip
+BET_TOP_DETAIL_AREA ?= 0 120 120 180
+
+$(BET_TOP_BUILD)/%.png: $(BET_TOP_BUILD)/%.def flow/bet_top/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads 4 flow/bet_top/picture.tcl > $(BET_TOP_LOGS)/$*.png.log 2>&1
+
+$(BET_TOP_BUILD)/%.detail.png: $(BET_TOP_BUILD)/%.def flow/bet_top/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_AREA="$(BET_TOP_DETAIL_AREA)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads 4 flow/bet_top/picture.tcl > $(BET_TOP_LOGS)/$*.detail.png.log 2>&1
 
 # constraints and taps on the placed top
-bet_top-early: $(BET_TOP_BUILD)/3_place.odb
-	signoff run signoff/bet_top.toml --early $(BET_TOP_BUILD)/3_place.def
+bet_top-early: $(BET_TOP_BUILD)/3_place.def
+	signoff run signoff/bet_top.toml --early $<
+
+# flat timing of both levels
+# each level's netlist and parasitics come from its latest layout, extracted
+# where it is routed and estimated where it is placed
+BET_TOP_DB = $(firstword $(wildcard $(addprefix $(BET_TOP_BUILD)/,6_final.odb 5_route.odb 4_cts.odb)))
+BET_TOP_FLAT := $(BET_TOP_BUILD)/flat
+
+$(BET_TOP_FLAT)/bet_part.spef: $(BET_PART_DB) scripts/level_parasitics.tcl
+	mkdir -p $(BET_TOP_LOGS)
+	$(BET_TOP_ENV) LEVEL_SETUP=flow/bet_part/setup.tcl LEVEL_DB=$< LEVEL_OUT=$(BET_TOP_FLAT)/bet_part \
+	  $(BET_TOP_LAYOUT) scripts/level_parasitics.tcl > $(BET_TOP_LOGS)/flat_bet_part.log 2>&1
+
+$(BET_TOP_FLAT)/bet_top.spef: $(BET_TOP_DB) scripts/level_parasitics.tcl
+	$(BET_TOP_ENV) LEVEL_SETUP=flow/bet_top/setup.tcl LEVEL_DB=$< LEVEL_OUT=$(BET_TOP_FLAT)/bet_top \
+	  $(BET_TOP_LAYOUT) scripts/level_parasitics.tcl > $(BET_TOP_LOGS)/flat_bet_top.log 2>&1
+
+bet_top-flat: $(BET_TOP_FLAT)/bet_part.spef $(BET_TOP_FLAT)/bet_top.spef scripts/flat_timing.tcl
+	failed=0; \
+	for corner in slow typical fast; do \
+	  $(BET_TOP_ENV) FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(BET_TOP_FLAT)/bet_part.v FLAT_PART_SPEF=$(BET_TOP_FLAT)/bet_part.spef \
+	    FLAT_TOP_NETLIST=$(BET_TOP_FLAT)/bet_top.v FLAT_TOP_SPEF=$(BET_TOP_FLAT)/bet_top.spef \
+	    $(BET_TOP_LAYOUT) scripts/flat_timing.tcl > $(BET_TOP_LOGS)/flat_$$corner.log 2>&1 || failed=1; \
+	  grep '^flat' $(BET_TOP_LOGS)/flat_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# early power-grid analysis with the planned bumps, on the placed top unless
+# another layout is named
+BET_TOP_POWER := $(BET_TOP_BUILD)/power
+BET_TOP_POWER_DB ?= $(BET_TOP_BUILD)/3_place.odb
+BET_PART_DEF = $(basename $(BET_PART_DB)).def
+
+.PHONY: bet_top-power
+bet_top-power: $(BET_TOP_POWER)/partition_mw.txt flow/bet_top/power.tcl $(BET_TOP_POWER_DB)
+	$(BET_TOP_ENV) POWER_DB=$(BET_TOP_POWER_DB) PARTITION_POWER=$< PARTITION_DEF=$(BET_PART_DEF) \
+	  $(BET_TOP_LAYOUT) flow/bet_top/power.tcl > $(BET_TOP_LOGS)/power.log 2>&1
+	grep -E '^power:|IR drop|Worstcase|Average' $(BET_TOP_LOGS)/power.log
+
+$(BET_TOP_POWER)/partition_mw.txt: $(BET_PART_DB) flow/bet_top/partition_power.tcl
+	mkdir -p $(@D) $(BET_TOP_LOGS)
+	$(BET_TOP_ENV) PARTITION_DB=$< POWER_OUT=$@ $(BET_TOP_LAYOUT) flow/bet_top/partition_power.tcl > $(BET_TOP_LOGS)/partition_power.log 2>&1
+
+# scan shift through all nineteen chains, in both levels' latest netlists
+.PHONY: bet_top-scan
+$(BET_TOP_FLAT)/bet_part.v: $(BET_TOP_FLAT)/bet_part.spef ;
+$(BET_TOP_FLAT)/bet_top.v: $(BET_TOP_FLAT)/bet_top.spef ;
+
+bet_top-scan: $(BET_TOP_FLAT)/bet_top.v $(BET_TOP_FLAT)/bet_part.v tools/bet_top_scan.sh scripts/bet_top_scan_tb.sv sim/fakeregfile_128x64.v
+	mkdir -p $(BET_TOP_LOGS)
+	FLOW_HOME=$(FLOW_HOME) tools/bet_top_scan.sh $(BET_TOP_FLAT)/bet_top.v $(BET_TOP_FLAT)/bet_part.v $(BET_TOP_BUILD)/scan \
+	  > $(BET_TOP_LOGS)/scan.log 2>&1
+	grep -E '^chain|^SCAN' $(BET_TOP_LOGS)/scan.log
