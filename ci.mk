@@ -1,14 +1,16 @@
-# the continuous-integration run: model, testbench, sign-off's function checks,
-# the partition's flow through placement with its checks, and the early runs
+# the continuous-integration run: model, testbench, sign-off's function checks
+# with mutants, the partition's flow through placement with its checks, and
+# the early runs of both levels
 CI_OUT := build/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 14
 
 .PHONY: ci model-test bench-test bench-signoff mutants early-top
 
-ci: model-test bench-test bench-signoff ci-flow early-top
+ci: model-test bench-test bench-signoff mutants ci-flow early-top
 
 model-test:
 	python3 -m pytest -q model
+	python3 model/gen_cases.py --check
 
 bench-test:
 	tb/run.sh
@@ -18,7 +20,11 @@ bench-signoff:
 	signoff run signoff/bet_part.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_part.bench
 
 mutants:
-	signoff run signoff/bet_top.toml -j $(CI_JOBS) --only mutants --out $(CI_OUT)/bet_top.mutants
+	signoff run signoff/bet_top.toml -j $(CI_JOBS) --only coverage,mutants --out $(CI_OUT)/bet_top.mutants
+	signoff run signoff/bet_part.toml -j $(CI_JOBS) --only coverage,mutants --out $(CI_OUT)/bet_part.mutants
 
-early-top: $(BET_TOP_BUILD)/3_place.odb
-	signoff run signoff/bet_top.toml -j $(CI_JOBS) --early $(BET_TOP_BUILD)/3_place.def --out $(CI_OUT)/bet_top.early
+# the top's rules find the partition's databases when make reads them, so the
+# top is placed by a second make once the partition is placed
+early-top: ci-flow
+	$(MAKE) bet_top-place
+	signoff run signoff/bet_top.toml -j $(CI_JOBS) --early build/bet_top/3_place.def --out $(CI_OUT)/bet_top.early

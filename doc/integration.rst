@@ -9,7 +9,7 @@ specified in the Pisgah-BET interface specification.
 Placement
 ---------
 
-The block is a rectangle of about 356 by 270 um. The report ports lie on the
+The block is a rectangle of about 386 by 290 um. The report ports lie on the
 north edge in channel order, channel 0 at the west end, with the bits of each
 channel together. APB, the dump stream, the scan ports and ``rst_n`` lie on
 the west edge, from top to bottom in that order. ``clk`` enters at the
@@ -88,6 +88,8 @@ inverted outputs only.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the abstract LEF, Liberty at the slow,
-typical and fast corners, the netlist, the SPEF and the SDC of each level into
-``build/handoff``.
+``make final views`` writes the partition's GDS, netlist, SPEF, abstract LEF
+and Liberty at the slow, typical and fast corners under ``build/bet_part``,
+and ``make bet_top-final`` the top's GDS, netlist and SPEF under
+``build/bet_top``. The SDC of each level is in ``constraints``. A single make
+target that collects the hand-off views of both levels is not written yet.

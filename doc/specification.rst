@@ -33,7 +33,7 @@ Levels
    * - Top
      - ``bet_top``
      - 1
-     - 30,500 of its own (14,000 in the first plan)
+     - 35,100 of its own (14,000 in the first plan)
      - 8 ``bet_part``
 
 The partition is hardened once and placed eight times with no parameter
@@ -282,12 +282,12 @@ After the tracker's insert was restructured for timing (run record "Tracker
 insert restructured") the partition synthesizes to 23,476 cells and places
 at 27,204, so the correction stands.
 
-The top's own logic came to about 25,800 cells at synthesis and 30,500 as
-placed, against 14,000 planned. Most of it is the sixteen four-entry slices
+The top's own logic came to about 25,800 cells at synthesis and 35,100 as
+placed with its scan flops, against 14,000 planned. Most of it is the sixteen four-entry slices
 (3,072 data registers), and the merge, whose list of 64 entries is built in a
 staging copy so that the readable list stays stable while a merge runs. The
-planned size of the top is corrected to about 30,500 cells, and the block to
-about 249,000 cells and 64 SRAMs as placed.
+planned size of the top is corrected to about 35,100 cells, and the block to
+about 253,000 cells and 64 SRAMs as placed.
 
 Timing budgets
 --------------
@@ -326,7 +326,10 @@ mouth are kept for the hold buffers into the SRAM inputs.
 
 The core is sized for 54% utilization, counted as standard-cell and macro
 area of the scan-inserted netlist over core area, at a width-to-height ratio
-of 1:1.5. At 24,000 cells this gives a core of about 81 by 122 um.
+of 1:1.5. At 24,000 cells this gives a core of about 81 by 122 um. At the
+chosen tracker depth the scan-inserted netlist holds 3,978 um2 of cells and
+2,247 um2 of SRAM, so the core is 87.7 by 131.8 um and the partition outline
+89.9 by 133.9 um, wide enough for the single row of banks.
 
 Top
 ~~~
@@ -337,7 +340,9 @@ the report port buffers, the north row of four partitions, a spine of about
 the clock entry. Channels between partitions are 6 um, within the 10 um limit.
 The north row is placed as drawn and the south row mirrored about the x axis,
 so every interface edge faces the spine. With a partition outline of about
-82.5 by 124 um this gives a die of about 356 by 270 um. Report wires run on M7
+82.5 by 124 um this gives a die of about 356 by 270 um. With the outline of
+89.9 by 133.9 um at the chosen depth the die is 386.5 by 290.0 um, with
+channels of 6.3 um and a spine of 18.1 um. Report wires run on M7
 over the north row into the spine, and each distribution slice stands in the
 spine below its partition, since the channel order along the north edge
 matches the partition order.

@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at the
+slow corner for setup and the fast corner for hold, from the flow's own
+timing at placement (ideal clock) and from sign-off after routing. Cells are
+standard cells without taps, fill or decap; area is the standard-cell area.
+Figures on SRAM paths are estimates (typical-only view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 80cdd30
+     - partition, depths 16, 32, 64
+     - synthesis, placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,296 to 27,268
+     - 
+     - Partition size against tracker depth
+   * - 2
+     - 80cdd30
+     - partition
+     - global placement
+     - +2.4
+     - 0
+     - +17.9
+     - 
+     - 
+     - 27,268
+     - 6,430
+     - Partition placed at 800 MHz
+   * - 3
+     - 2453fe3
+     - top
+     - global placement
+     - +67
+     - 0
+     - +31.5
+     - 
+     - 
+     - 30,536
+     - 
+     - Reset synchronizers and the crossing check
+   * - 4
+     - c913c61
+     - partition
+     - routed, sign-off
+     - +88.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 28,447
+     - 4,511
+     - Partition through clock tree, routing and sign-off
+   * - 5
+     - 9e92e30
+     - partition
+     - tracker restructured
+     - +88.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 27,204 placed
+     - 
+     - Tracker insert restructured
+   * - 6
+     - 08a341d
+     - top
+     - routed, sign-off timing and layout
+     - +77.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 35,069 placed
+     - 6,565
+     - Top through clock trunk, routing and sign-off
+
+Run 3 placed the top against a partition abstract at depth 32 before the
+depth was set; its cell count is the top's own at that depth. Runs 4 and 5
+used the restructured tracker from the working tree; run 4's flow is that of
+commit c913c61 and its RTL that of commit 9e92e30.
