@@ -144,8 +144,9 @@ Second review
      - Wrong for this design. The port budgets count from the mean clock
        arrival at the port registers, so the insertion delay enters neither
        side.
-     - Timing of ``rpt_ready`` and of report input hold after the top's clock
-       tree (first full pass).
+     - Timing of ``rpt_ready`` and of report input hold on the routed top
+       with its clock tree: +200.1 ps and +37.5 ps at the slow corner (run
+       record "Report ports after the top's clock tree").
    * - 3
      - The arbiter grants on a valid that it saw before its own last grant
        took the channel's only report, and loses cycles.
