@@ -341,8 +341,10 @@ the clock entry. Channels between partitions are 6 um, within the 10 um limit.
 The north row is placed as drawn and the south row mirrored about the x axis,
 so every interface edge faces the spine. With a partition outline of about
 82.5 by 124 um this gives a die of about 356 by 270 um. With the outline of
-89.9 by 133.9 um at the chosen depth the die is 386.5 by 290.0 um, with
-channels of 6.3 um and a spine of 18.1 um. Report wires run on M7
+89.9 by 133.9 um at the chosen depth, and the top's own 9,545 registers, the
+spine had to grow to 27 um, so the die is 386.5 by 298.9 um with channels of
+6.3 um. Soft blockages keep the top's logic out of the west and north
+strips. Report wires run on M7
 over the north row into the spine, and each distribution slice stands in the
 spine below its partition, since the channel order along the north edge
 matches the partition order.
@@ -397,6 +399,16 @@ as points under it. The drop under a bump array scales roughly with the square
 of the pitch, so a pitch of 40 um per rail gives about 0.85% at that density,
 with rows placed over the bank strips where the current is densest. An early
 grid analysis on the top floorplan checks this before routing.
+
+The partitions' own sign-off runs count 58.75 mW each, 51.5 mW of it in the
+SRAMs (their Liberty energies plus the 2 mW that the limits add), so the
+block draws about 481 mW, well above the SRAM-only premise above. At that
+power a grid with M7 straps at 10.8 um and single M9 straps read 2.09% at
+the top. The grid was therefore made denser: M7 straps at a 5.4 um pitch, M8
+straps 2.0 um wide at 6 um, and pairs of 2.0 um M9 straps under each bump
+column, with each 16 um pad modelled as points along both straps under it.
+The top's sign-off drop is then 1.24% on VDD and 1.64% on VSS, within its
+1.8% share.
 
 Scan and test
 -------------

@@ -86,9 +86,9 @@ Figures on SRAM paths are estimates (typical-only view).
      - 08a341d
      - top
      - routed, sign-off timing and layout
-     - +77.7
+     - +53
      - 0
-     - +9.9
+     - +5.9
      - 0
      - 0
      - 35,069 placed

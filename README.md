@@ -19,15 +19,15 @@ its paths, its power and the drop are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Clock | 800 MHz (1,250 ps) at SS 0.63 V 100 C, 5% OCV | setup +88.9 ps, hold +6.4 ps | setup +77.7 ps, hold +9.9 ps (partitions by their views) | partition sign-off; top sign-off `--only timing,layout` |
+| Clock | 800 MHz (1,250 ps) at SS 0.63 V 100 C, 5% OCV | setup +88.9 ps, hold +6.4 ps | setup +53 ps, hold +5.9 ps (partitions by their views); flat setup +10.0 ps, hold +6.5 ps | partition sign-off; top sign-off `--only timing,layout` |
 | Throughput in a burst | 1.0 report a cycle per partition | 1.022 | 1.022 | bench `+test=workload` |
 | Report-to-write latency | at most 7 cycles | 6 (asserted) | | bench, every run |
-| Clock insertion, flat | at most 595 ps | 192 ps inside | 549.8 ps slow, 416.4 typical, 347.3 fast | flat timing script |
-| Clock skew, flat | within 100 ps | 18.9 ps inside | 35.9 ps slow, 21.8 typical, 25.5 fast | flat timing script |
+| Clock insertion, flat | at most 595 ps | 192 ps inside | 559.4 ps slow, 423.2 typical, 352.7 fast | flat timing script |
+| Clock skew, flat | within 100 ps | 18.9 ps inside | 38.3 ps slow, 23.3 typical, 24.8 fast | flat timing script |
 | SLVT share | at most 25% | 0.2% | 0% | own check; placement report |
 | Utilization at floorplan | 54% | 53.9% | | own check |
 | Channels between partitions | at most 10 um | | 6.3 um | top floorplan |
-| Static IR drop | 0.7% partition, 1.8% top | 0.395% | 1.83% on VSS (open) | sign-off ir |
+| Static IR drop | 0.7% partition, 1.8% top | 0.395% | 1.24% VDD, 1.64% VSS | sign-off ir |
 | Cells as placed | 24,000 and 14,000 planned | 27,204 | 35,069 | runs table |
 | Router DRC | none | 0 | 0 | sign-off routing |
 
@@ -45,18 +45,18 @@ Closed:
   four-state simulator; the tenth, `+test=lists`, has not been run there.
 - The partition reaches GDS. Its whole sign-off run passes every check but
   `mutants` (24 of 30 caught, 80% against 85%) and `record`.
-- The top reaches GDS with its clock trunk, and its sign-off timing and layout
-  groups pass except `ir`. Flat timing across both levels meets the insertion
-  and skew limits at every corner.
+- The top reaches GDS with its clock trunk and the partitions' layouts merged
+  in, and its sign-off timing and layout groups pass. Flat timing across both
+  levels meets the insertion and skew limits at every corner, and the scan
+  shift simulation passes through all 19 chains.
 - Mutants at the top: 29 of 30 (96.7%) and 16 of 20 in control logic (80%).
 
 Open (each stands in `signoff/pending` or below):
-- The top's static drop is 1.83% on VSS against its 1.8% share.
 - The partition's mutants (two more of 30 to catch) and its recorded figures.
 - The top's whole sign-off run (function, logic, decks and levels groups) has
   not run yet.
-- The scan shift simulation through all 19 chains and the four-state reset
-  check are written but their results are not recorded here yet.
+- The four-state reset check is written but its result is not recorded here
+  yet.
 - RTL freeze is not declared, and the kit update and its ECO have not
   started.
 
