@@ -24,7 +24,8 @@ mutants:
 	signoff run signoff/bet_part.toml -j $(CI_JOBS) --only coverage,mutants --out $(CI_OUT)/bet_part.mutants
 
 # the top's rules find the partition's databases when make reads them, so the
-# top is placed by a second make once the partition is placed
+# top is placed by a second make once the partition is placed; its paths into
+# the partitions are judged by the views written from the placed partition
 early-top: ci-flow
-	$(MAKE) bet_top-place
-	signoff run signoff/bet_top.toml -j $(CI_JOBS) --early build/bet_top/3_place.def --out $(CI_OUT)/bet_top.early
+	$(MAKE) bet_top-place bet_top-views
+	signoff run signoff/bet_top.toml -j $(CI_JOBS) -D views=build/bet_top/abstract --early build/bet_top/3_place.def --out $(CI_OUT)/bet_top.early
