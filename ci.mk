@@ -4,9 +4,9 @@
 CI_OUT := build/ci
 CI_JOBS ?= 14
 
-.PHONY: ci model-test bench-test bench-signoff mutants early-top
+.PHONY: ci model-test bench-test reset-x bench-signoff mutants early-top
 
-ci: model-test bench-test bench-signoff mutants ci-flow early-top
+ci: model-test bench-test reset-x bench-signoff mutants ci-flow early-top
 
 model-test:
 	python3 -m pytest -q model
@@ -14,6 +14,10 @@ model-test:
 
 bench-test:
 	tb/run.sh
+
+# four-state run from all X: no control output may be unknown after reset
+reset-x:
+	tools/reset_x.sh
 
 bench-signoff:
 	signoff run signoff/bet_top.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_top.bench
