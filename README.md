@@ -49,14 +49,14 @@ Closed:
   in, and its sign-off timing and layout groups pass. Flat timing across both
   levels meets the insertion and skew limits at every corner, and the scan
   shift simulation passes through all 19 chains.
+- The four-state reset check from all X passes on the RTL and on the final
+  netlists of both levels: no control output is unknown after reset.
 - Mutants at the top: 29 of 30 (96.7%) and 16 of 20 in control logic (80%).
 
 Open (each stands in `signoff/pending` or below):
 - The partition's mutants (two more of 30 to catch) and its recorded figures.
 - The top's whole sign-off run (function, logic, decks and levels groups) has
   not run yet.
-- The four-state reset check is written but its result is not recorded here
-  yet.
 - RTL freeze is not declared, and the kit update and its ECO have not
   started.
 
