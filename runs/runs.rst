@@ -95,6 +95,10 @@ Figures on SRAM paths are estimates (typical-only view).
      - 6,565
      - Top through clock trunk, routing and sign-off
 
+``runs/signoff.csv`` holds the figures of the partition's whole sign-off run
+and is written by that run (``signoff run signoff/bet_part.toml --record``),
+not by hand.
+
 Run 3 placed the top against a partition abstract at depth 32 before the
 depth was set; its cell count is the top's own at that depth. Runs 4 and 5
 used the restructured tracker from the working tree; run 4's flow is that of

@@ -43,8 +43,9 @@ Closed:
 - The testbench passes all ten runs in the Verilator build and prints
   `FIGURE partition_burst_rate 1.022`. Nine of them also passed in the
   four-state simulator; the tenth, `+test=lists`, has not been run there.
-- The partition reaches GDS. Its whole sign-off run passes every check but
-  `mutants` (24 of 30 caught, 80% against 85%) and `record`.
+- The partition reaches GDS. Its whole sign-off run passes 27 checks, with
+  five not applicable, and leaves `mutants` open (24 of 30 caught, 80%
+  against 85%). Its figures are recorded in `runs/signoff.csv`.
 - The top reaches GDS with its clock trunk and the partitions' layouts merged
   in, and its sign-off timing and layout groups pass. Flat timing across both
   levels meets the insertion and skew limits at every corner, and the scan
@@ -54,7 +55,7 @@ Closed:
 - Mutants at the top: 29 of 30 (96.7%) and 16 of 20 in control logic (80%).
 
 Open (each stands in `signoff/pending` or below):
-- The partition's mutants (two more of 30 to catch) and its recorded figures.
+- The partition's mutants: two more of 30 to catch.
 - The top's whole sign-off run (function, logic, decks and levels groups) has
   not run yet.
 - RTL freeze is not declared, and the kit update and its ECO have not
