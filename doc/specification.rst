@@ -193,9 +193,17 @@ Tracker
 
 The tracker keeps ``TRACKER_DEPTH`` (index, score) pairs in order and takes
 one report-lane result a cycle. Each slot compares the new score and index in
-parallel, and a per-slot select keeps, shifts or loads, so the insertion is a
-one-cycle loop. The sweep halves the list in the cycle that the epoch toggles,
-after that cycle's insertion. A copy of the list is taken into a snapshot
+parallel, and a per-slot select keeps, shifts or loads. The list registers run
+one insertion behind: an insertion is compared in the cycle it arrives,
+against each slot's register and against the insertion still in flight, and
+is written at the next edge. The list that the snapshot copies is the
+register contents with the insertion in flight applied, so every insertion is
+visible in the same cycle as with a plain one-cycle loop, while the loop
+itself holds only the compares, a one-bit pick per slot, a log-depth prefix of
+the matched slot and the keep decision. The sweep halves the list in the
+cycle that the epoch toggles, after that cycle's insertion; a halving in
+flight is applied by doubling the compare threshold once, since floor(x/2)
+is at least s exactly when x is at least 2s. A copy of the list is taken into a snapshot
 register in one cycle on request and streamed from there, largest first,
 while the live list goes on. Empty slots carry score 0, and a score of 0 is
 never listed, so the stream has a fixed length and an end that the merge can

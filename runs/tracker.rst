@@ -16,10 +16,14 @@ stream) see the same list in the same cycle as before.
 The new module was compared with the old one in a co-simulation harness with
 every input random (results, epoch toggles, clears, snapshot requests and
 grants, resets), 5 million cycles at each of depths 16, 32 and 64 from random
-and zero start states, comparing every output every cycle: no mismatch. A
-formal proof of the same with the installed model checker did not finish at
-depth 16 within 25 minutes, so the equivalence rests on the co-simulation and
-the testbench.
+and zero start states, comparing every output every cycle: no mismatch. With the model checker, the
+per-slot lemma (each slot's compare equals a compare against the list that
+the ports see) was proved at depths 16, 32 and 64, and a k-induction of the
+whole old-against-new relation passed at depth 16 with the snapshot's clock
+gate held open in both models. The same proof at depths 32 and 64 did not
+finish, so at those depths the equivalence rests on the co-simulation, the
+testbench and the equivalence proof of the placed netlist against the new
+RTL.
 
 .. list-table::
    :header-rows: 1
