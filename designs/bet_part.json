@@ -58,7 +58,7 @@
       "+test=start +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=23 +pclk_ns=10.07 +pclk_phase_ns=6.1",
-      "+test=cases +cases=forward_saturate,merge_mix,halve_drain,evict_halve,sweep_age,clear_refill",
+      "+test=cases +cases=forward_saturate,merge_mix,halve_drain,evict_halve,sweep_age,clear_refill,list_tail",
       "+test=lists"
     ]
   },

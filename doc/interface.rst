@@ -272,6 +272,11 @@ buffer has room for it, so a slow ``dump_tready`` never drops a beat. Once
 ``dump_tvalid`` is high it stays high, with the same data, until the beat
 transfers.
 
+After the first beat, ``dump_tvalid`` is low for at most 100 cycles in a row
+until the last beat has transferred. This holds under any report load and
+during a sweep or a clear, except while every report taken addresses one
+bank, which holds the dump reads of that bank (see Where requests meet).
+
 APB
 ~~~
 
@@ -282,6 +287,11 @@ cycles, with ``apb_pready`` low until the crossing returns. An address that
 maps to no register reads 0, ignores writes and ends without error. While the
 core domain is in reset, every access ends in its access phase with
 ``apb_pslverr`` high and ``apb_prdata`` at 0, and changes nothing.
+
+The slave starts an access when ``apb_psel`` rises and answers no earlier
+than the next cycle, which the protocol makes the access phase. It therefore
+never reads ``apb_penable``, and a protocol assertion checks only that
+``apb_penable`` is never high without ``apb_psel``.
 
 Register map
 ------------
@@ -647,7 +657,8 @@ of reads issued before the restart are not sent.
 The stream has 1,024 beats, entry 0 first, with ``dmp_last`` on entry 1023.
 For each ``dmp_ready`` pulse the partition issues one read into its
 background lane and sends the beat when the read returns. A beat can take up
-to about forty cycles under a report burst while a sweep runs.
+to about forty cycles under a report burst while a sweep runs, since the
+walker and the dump reader take free bank slots in turn.
 
 The top grants no more beats than its buffer holds, so neither stream needs
 to be stalled inside the partition.

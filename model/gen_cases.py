@@ -345,7 +345,36 @@ def halve_drain(depth):
     return case
 
 
-CASES = [forward_saturate, sweep_age, clear_refill, merge_mix, evict_halve, halve_drain]
+def list_tail(depth):
+    case = Case("list_tail", depth)
+
+    # Each pair goes out back to back on one channel, so the second report
+    # meets the list while the first one's insertion is still being written.
+    # The second one falls between the old and the new last score and must
+    # stay out.
+    even, odd = channels(0)
+    for rank in range(depth):
+        case.report(even if rank % 2 else odd, 100 + rank, 1000 + 100 * rank, 50, 1)
+    case.merge()
+
+    # newcomer at the head
+    case.report(even, 400, 9000, 60, 2)
+    case.report(even, 401, 1050, 61, 2)
+    case.merge()
+
+    # last entry moves to the head
+    case.report(even, 101, 8000, 62, 3)
+    case.report(even, 402, 1150, 63, 3)
+    case.merge()
+
+    # newcomer into the last slot
+    case.report(odd, 403, 1250, 64, 4)
+    case.report(odd, 404, 1225, 65, 4)
+    case.merge()
+    return case
+
+
+CASES = [forward_saturate, sweep_age, clear_refill, merge_mix, evict_halve, halve_drain, list_tail]
 
 
 def build_cases(depth):

@@ -65,6 +65,11 @@ module bet_tb;
   // the partition under a burst and a sweep, plus the top's buffer
   localparam integer DUMP_LAG = 100;
 
+  // longest run of dump_tvalid low after the first beat, as the interface
+  // specification gives it; a burst on one bank may hold the dump longer, and
+  // no test runs one during a dump
+  localparam integer DUMP_GAP = 100;
+
   // reports this far apart reach a partition in the order seen at the port
   localparam integer ORDER_MARGIN = 32;
 
@@ -200,6 +205,8 @@ module bet_tb;
   logic        dump_held_last;
   longint      dump_unchecked;
   longint      dump_start_cycle;
+  integer      dump_idle;
+  integer      dump_idle_most;
   bit          history_on;
   integer      history_generation;
   integer      history_tag [TABLE_SIZE];
@@ -545,6 +552,14 @@ module bet_tb;
         fail($sformatf("dump beat %0d changed or withdrawn while dump_tready was low", dump_count));
     end
     dump_holding = 1'b0;
+    if (rst_n === 1'b1 && dump_expected && dump_count > 0 && dump_tvalid !== 1'b1) begin
+      dump_idle = dump_idle + 1;
+      if (dump_idle > dump_idle_most) dump_idle_most = dump_idle;
+      if (dump_idle > DUMP_GAP)
+        fail($sformatf("dump_tvalid low for %0d cycles after beat %0d", dump_idle, dump_count));
+    end else begin
+      dump_idle = 0;
+    end
     if (rst_n === 1'b1 && dump_tvalid === 1'b1) begin
       if (dump_tready === 1'b1) begin
         collect_beat();
@@ -967,6 +982,8 @@ module bet_tb;
   task automatic dump_arm(input integer ready_percent);
     dump_count = 0;
     dump_unchecked = 0;
+    dump_idle = 0;
+    dump_idle_most = 0;
     dump_ready_percent = ready_percent;
     history_generation = history_generation + 1;
     history_on = 1'b1;
@@ -991,7 +1008,8 @@ module bet_tb;
     history_on = 1'b0;
     dump_ready_percent = 100;
     work(WORK_RESOLVE, what);
-    note($sformatf("%s: %0d beats in %0d cycles, %0d left unchecked", what, dump_count, cycle - dump_start_cycle, dump_unchecked));
+    note($sformatf("%s: %0d beats in %0d cycles, %0d left unchecked, dump_tvalid low for at most %0d cycles",
+                   what, dump_count, cycle - dump_start_cycle, dump_unchecked, dump_idle_most));
     wait_status(DUMP_BUSY, 32'd0, 400, {what, ": DUMP_BUSY after the last beat"}, status);
   endtask
 
@@ -1854,6 +1872,11 @@ module bet_tb;
     wait_cycles(500);
     stop_sources("resets, traffic");
     quiet_checks("resets, after the last reset");
+
+    // full lists, then rst_n and a merge before any report
+    core_reset_pulse();
+    wait_ready();
+    merge_check("resets, merge after rst_n with full lists");
   endtask
 
   // directed cases from the reference model
@@ -2056,6 +2079,8 @@ module bet_tb;
     dump_held_last = 1'b0;
     dump_unchecked = 0;
     dump_start_cycle = 0;
+    dump_idle = 0;
+    dump_idle_most = 0;
     history_on = 1'b0;
     history_generation = 1;
     cut_open = 1'b0;
