@@ -14,8 +14,12 @@ PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
 
 def read_settings(setup, names=SETTINGS):
     script = "source %s\nforeach name {%s} { puts \"$name=[set $name]\" }\n" % (setup, " ".join(names))
-    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
-    return dict(line.split("=", 1) for line in text.splitlines())
+    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    settings = dict(line.split("=", 1) for line in run.stdout.splitlines() if "=" in line)
+    missing = [name for name in names if name not in settings]
+    if run.returncode or missing:
+        raise SystemExit("FAIL: %s does not set %s %s" % (setup, " ".join(missing), run.stderr.strip()))
+    return settings
 
 
 def read_lef(paths):

@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--limit", type=float, default=25.0, help="percent")
     args = parser.parse_args()
 
-    settings = read_settings(args.setup)
+    settings = read_settings(args.setup, ["tech_lef", "cell_lefs", "macro_lefs"])
     masters = read_lef([settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split())
     _, components, _, _, _, _ = read_def(args.layout)
 
