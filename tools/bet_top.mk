@@ -124,3 +124,15 @@ bet_top-scan: $(BET_TOP_FLAT)/bet_top.v $(BET_TOP_FLAT)/bet_part.v tools/bet_top
 	FLOW_HOME=$(FLOW_HOME) tools/bet_top_scan.sh $(BET_TOP_FLAT)/bet_top.v $(BET_TOP_FLAT)/bet_part.v $(BET_TOP_BUILD)/scan \
 	  > $(BET_TOP_LOGS)/scan.log 2>&1
 	grep -E '^chain|^SCAN' $(BET_TOP_LOGS)/scan.log
+
+# the top's own views for chip integration, one corner a session
+BET_TOP_VIEWS := $(BET_TOP_BUILD)/views
+.PHONY: bet_top-own-views
+bet_top-own-views: $(addprefix $(BET_TOP_VIEWS)/bet_top.,lef slow.lib typical.lib fast.lib)
+
+$(BET_TOP_VIEWS)/bet_top.%.lib: $(BET_TOP_BUILD)/6_final.odb flow/bet_top/views.tcl constraints/bet_top.views.sdc \
+  constraints/bet_top.common.sdc $(BET_TOP_VIEW_FILES)
+	mkdir -p $(@D) $(BET_TOP_LOGS)
+	$(BET_TOP_ENV) VIEW_CORNER=$* $(BET_TOP_LAYOUT) flow/bet_top/views.tcl > $(BET_TOP_LOGS)/own_views_$*.log 2>&1
+
+$(BET_TOP_VIEWS)/bet_top.lef: $(BET_TOP_VIEWS)/bet_top.slow.lib ;
