@@ -107,3 +107,58 @@ part-checks: $(PART_BUILD)/2_floorplan.def $(PART_BUILD)/6_final.def $(PART_BUIL
 
 clean-part:
 	rm -rf $(PART_BUILD)
+
+# sign-off from a clean checkout
+# both levels are built to GDS, each by its own make, since the top's rules
+# find the partition's databases when make reads them; then the sign-off
+# command runs at each level and the project's own checks follow, every step
+# running even after a failure, and the target fails if any step did
+SIGNOFF_JOBS ?= 10
+.PHONY: signoff layouts own-checks top-checks reset-x-final handoff
+
+layouts:
+	$(MAKE) final views pictures
+	$(MAKE) bet_top-gds bet_top-pictures
+
+# an open item ends the command's run with exit 0, so each level's verdict is
+# read from its last line, and only SIGNOFF PASS counts
+signoff: layouts
+	mkdir -p build/logs
+	failed=""; \
+	for level in $(PART) bet_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/logs/signoff.$$level.log || true; \
+	  tail -1 build/logs/signoff.$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) -k own-checks 2>&1 | tee build/logs/own-checks.log || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels and the own checks pass"
+
+# the specification's targets that sign-off does not measure
+own-checks: part-checks top-checks bet_top-flat bet_top-scan reset-x-final
+
+top-checks: build/bet_top/6_final.def
+	scripts/check_slvt.py --setup flow/bet_top/setup.tcl --def $<
+	scripts/check_channels.py --setup flow/bet_top/setup.tcl --def $<
+	scripts/check_ir_split.py build/signoff/$(PART)/report.json build/signoff/bet_top/report.json
+
+reset-x-final: build/bet_top/6_final.v $(PART_BUILD)/6_final.v
+	RESET_X_BUILD=build/reset_x_final tools/reset_x.sh $^
+
+# views for chip integration: each level's layout, abstract, timing views,
+# netlist, parasitics and constraints by mode
+HANDOFF := build/handoff
+
+handoff: layouts
+	$(MAKE) bet_top-own-views
+	rm -rf $(HANDOFF)
+	for level in $(PART) bet_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.*.lib $(HANDOFF)/$$level/; \
+	  mkdir -p $(HANDOFF)/$$level/constraints; \
+	  cp $$(ls constraints/$$level.*.sdc | grep -v '\.flow\.sdc$$') $(HANDOFF)/$$level/constraints/; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS

@@ -1,5 +1,4 @@
 set_load 5 [all_outputs]
-source [file join [file dirname [info script]] bet_top.drive.sdc]
 
 # clock margins
 set_clock_uncertainty -setup 38 [get_clocks {clk apb_pclk}]

@@ -1,6 +1,7 @@
 create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 
+source [file join [file dirname [info script]] bet_top.drive.sdc]
 source [file join [file dirname [info script]] bet_top.common.sdc]
 
 # test controls

@@ -6,4 +6,5 @@ set_case_analysis 0 [get_ports scan_en]
 # functional mode, so the clock gates and the reset synchronizers work
 set_case_analysis 0 [get_ports test_mode]
 
+source [file join [file dirname [info script]] bet_top.drive.sdc]
 source [file join [file dirname [info script]] bet_top.common.sdc]

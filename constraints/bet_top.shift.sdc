@@ -6,4 +6,5 @@ set_case_analysis 1 [get_ports scan_en]
 # test mode holds the clock gates open and lets the reset ports act directly
 set_case_analysis 1 [get_ports test_mode]
 
+source [file join [file dirname [info script]] bet_top.drive.sdc]
 source [file join [file dirname [info script]] bet_top.common.sdc]
