@@ -6,8 +6,7 @@ part in it and read only the requirements and the plan. A second reading of
 the plan raised four more cases. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their plusargs (``+test=NAME``). Layout runs belong to
-the first full pass through routing and sign-off, and the table says so where
-they have not run yet.
+the first full pass through routing and sign-off.
 
 First review
 ------------
@@ -75,28 +74,39 @@ First review
      - A registered ``scan_en`` sits in a chain and breaks shift.
      - medium
      - ``clk``, ``scan_en`` and ``test_mode`` are buffered only.
-     - Scan shift simulation through all 19 chains (first full pass).
+     - Scan shift simulation through all 19 chains on the final netlists of
+       both levels: passes, and fails with one scan input tied low (run record
+       "Top through clock trunk, routing and sign-off").
    * - 7
      - 64 SRAMs at 2 mW over the die exceed the top's share of the drop with
        bumps at 50 um.
      - high
      - Bumps at 40 um per rail with rows over the bank strips, 1.6 um M8 and M9
        straps, and the limit shared as 0.7% and 1.8%.
-     - Early grid analysis on the top floorplan with the planned sources, then
-       the sign-off drop check at both levels (first full pass).
+     - Grid analysis with the planned sources while the top was laid out
+       (2.91% with the first grid, 1.24% and 1.64% with the final one), then the
+       sign-off drop check: 0.286% and 0.395% in the partition, 1.242% and
+       1.638% at the top, and the IR split script's sums of 1.528% and 2.032%
+       against 2.5% (run record "Top sign-off, whole run").
    * - 8
      - SRAM clock pins at the far end of the pin edge need about 32 um of wire
        from a leaf at the channel mouth.
      - high
      - Banks flipped so the clock pins face the logic; each SRAM clock pin gets
        its own leaf driver.
-     - Floorplan check (orientation, every placed run); clock pin slew and
-       arrival after the partition's clock tree (first full pass).
+     - Floorplan check (orientation, every placed run). After the partition's
+       clock tree every SRAM clock pin has its own leaf driver within about
+       4 ps of its bank registers' mean arrival, with 23.6 ps of slew at the
+       typical corner; flat insertion is 559.4 ps at the slow corner (run
+       records "Partition through clock tree, routing and sign-off" and "Top
+       through clock trunk, routing and sign-off").
    * - 9
      - Without a skew split the flat skew reaches 106 to 146 ps.
      - medium
      - 30 ps per level, 30 ps for matching the levels, 10 ps margin.
-     - Flat timing script at the slow and fast corners (first full pass).
+     - Flat timing script: skew of 38.3, 23.3 and 24.8 ps at the slow,
+       typical and fast corners (run record "Top through clock trunk, routing
+       and sign-off").
    * - 10
      - Hold buffers at 640 SRAM inputs per partition add thousands of cells
        after the tree and crowd the channel mouths.
@@ -104,15 +114,18 @@ First review
      - Size counted as placed, before the tree; rows kept at every channel
        mouth.
      - Cell counts at the first synthesis and as placed, recorded in the runs
-       table; hold-buffer count at the SRAM inputs after repair (first full
-       pass).
+       table; 1,543 hold buffers on 639 of the 640 SRAM inputs after repair,
+       at most four on one input (run record "Partition through clock tree,
+       routing and sign-off").
    * - 11
      - One tie cell per ``wmask_in`` pin overflows the pin channels.
      - medium
      - Each bank's ``wmask_in`` is tied on one net in the wrapper, and the flow
        gives each bank its own tie net.
-     - Global route overflow over the bank row and the channel mouths (first
-       full pass).
+     - Global route of the partition: 3,420 tracks of overflow over the bank
+       row after the first pass, none at the end, and none at the channel
+       mouths (run record "Partition through clock tree, routing and
+       sign-off").
 
 Second review
 -------------

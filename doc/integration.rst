@@ -9,7 +9,7 @@ specified in the Pisgah-BET interface specification.
 Placement
 ---------
 
-The block is a rectangle of about 386 by 290 um. The report ports lie on the
+The block is a rectangle of 388.692 by 299.970 um. The report ports lie on the
 north edge in channel order, channel 0 at the west end, with the bits of each
 channel together. APB, the dump stream, the scan ports and ``rst_n`` lie on
 the west edge, from top to bottom in that order. ``clk`` enters at the
@@ -88,8 +88,32 @@ inverted outputs only.
 Hand-off views
 --------------
 
-``make final views`` writes the partition's GDS, netlist, SPEF, abstract LEF
-and Liberty at the slow, typical and fast corners under ``build/bet_part``,
-and ``make bet_top-final`` the top's GDS, netlist and SPEF under
-``build/bet_top``. The SDC of each level is in ``constraints``. A single make
-target that collects the hand-off views of both levels is not written yet.
+``make handoff`` builds both levels and collects their views under
+``build/handoff``, one folder a level, with a SHA256SUMS list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout; the top's holds the partitions' layouts, and the SRAMs stay
+       empty cells, since the kit has no layout of them
+   * - ``LEVEL.lef``
+     - abstract, with pins and every used layer blocked over the outline
+   * - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
+     - timing views, each written alone from constraints without a driving
+       cell, with the clock's insertion delay in every arc
+   * - ``LEVEL.v``
+     - final netlist, without taps and fill
+   * - ``LEVEL.spef``
+     - extracted parasitics; the kit has one set of extraction rules, so one
+       file serves every corner
+   * - ``constraints/``
+     - the sign-off constraints by mode (``func``, ``shift``) and the files
+       that they read
+
+The top's views time the paths inside the partitions by the partitions' own
+views. The constraints read the sign-off command's helper for port budgets
+counted from the mean clock arrival (``/opt/signoff/sdc.tcl``), which chip
+integration must replace by its own latencies.

@@ -336,8 +336,8 @@ The core is sized for 54% utilization, counted as standard-cell and macro
 area of the scan-inserted netlist over core area, at a width-to-height ratio
 of 1:1.5. At 24,000 cells this gives a core of about 81 by 122 um. At the
 chosen tracker depth the scan-inserted netlist holds 3,978 um2 of cells and
-2,247 um2 of SRAM, so the core is 87.7 by 131.8 um and the partition outline
-89.9 by 133.9 um, wide enough for the single row of banks.
+2,247 um2 of SRAM. Snapped to the row and track grids, the partition outline
+is 90.288 by 134.460 um, wide enough for the single row of banks.
 
 Top
 ~~~
@@ -349,9 +349,9 @@ the clock entry. Channels between partitions are 6 um, within the 10 um limit.
 The north row is placed as drawn and the south row mirrored about the x axis,
 so every interface edge faces the spine. With a partition outline of about
 82.5 by 124 um this gives a die of about 356 by 270 um. With the outline of
-89.9 by 133.9 um at the chosen depth, and the top's own 9,545 registers, the
-spine had to grow to 27 um, so the die is 386.5 by 298.9 um with channels of
-6.3 um. Soft blockages keep the top's logic out of the west and north
+90.288 by 134.460 um at the chosen depth, and the top's own 9,545 registers,
+the spine had to grow to 27 um, so the die is 388.692 by 299.970 um with
+channels of 6.48 um. Soft blockages keep the top's logic out of the west and north
 strips. Report wires run on M7
 over the north row into the spine, and each distribution slice stands in the
 spine below its partition, since the channel order along the north edge
@@ -429,6 +429,29 @@ all. ``scan_en`` and ``test_mode`` are buffered only, never registered, since a
 registered enable would sit in a chain and drive its own scan enable. Clock
 gates are ICG cells behind a wrapper, with their test enable driven by
 ``test_mode``. In test mode the reset synchronizers pass the raw reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ada5af6, whose RTL is that of the tracker
+restructuring (commit 9e92e30). Both levels then reached GDS and a whole
+sign-off run, coverage stood at 100% of lines and branches in the partition
+and above 99% at the top, and no run called for another RTL change. A later
+RTL change needs a reason from a report, a review or a failing test, and
+changes after sign-off go in as an ECO. The outlines are frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Placement
+   * - ``bet_part``
+     - 90.288 x 134.460
+     - pins on the south edge, ``clk`` at its midpoint
+   * - ``bet_top``
+     - 388.692 x 299.970
+     - partitions in two rows of four, channels of 6.48 um, spine of 27 um
 
 Kit update
 ----------

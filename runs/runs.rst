@@ -94,9 +94,33 @@ Figures on SRAM paths are estimates (typical-only view).
      - 35,069 placed
      - 6,565
      - Top through clock trunk, routing and sign-off
+   * - 7
+     - ada5af6
+     - partition
+     - whole sign-off
+     - +88.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 28,447
+     - 4,511
+     - Both levels signed off, whole runs
+   * - 8
+     - 1a5a47c
+     - top
+     - whole sign-off
+     - +53.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 43,033
+     - 6,509
+     - Both levels signed off, whole runs
 
-``runs/signoff.csv`` holds the figures of the partition's whole sign-off run
-and is written by that run (``signoff run signoff/bet_part.toml --record``),
+``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
+and is written by those runs (``signoff run signoff/NAME.toml --record``),
 not by hand.
 
 Run 3 placed the top against a partition abstract at depth 32 before the

@@ -12,3 +12,17 @@ bet_part,setup_slack_ns,0.088943
 bet_part,synth_cells,23476
 bet_part,timed_endpoints,24376
 bet_part,wire_length_um,212999
+bet_top,bench_partition_burst_rate,1.022
+bet_top,cell_area_um2,6508.64
+bet_top,core_area_um2,116386
+bet_top,die_area_um2,116596
+bet_top,excepted_endpoints,6252
+bet_top,exceptions,15
+bet_top,hold_slack_ns,0.00594
+bet_top,max_delays_ns,11.06
+bet_top,period_ns,1.25
+bet_top,power_mw,480.877
+bet_top,setup_slack_ns,0.053166
+bet_top,synth_cells,30307
+bet_top,timed_endpoints,40168
+bet_top,wire_length_um,455939

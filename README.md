@@ -19,47 +19,67 @@ its paths, its power and the drop are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Clock | 800 MHz (1,250 ps) at SS 0.63 V 100 C, 5% OCV | setup +88.9 ps, hold +6.4 ps | setup +53 ps, hold +5.9 ps (partitions by their views); flat setup +10.0 ps, hold +6.5 ps | partition sign-off; top sign-off `--only timing,layout` |
+| Sign-off | SIGNOFF PASS at every level | PASS (28 checks, 6 not applicable) | PASS (29 checks, 5 not applicable) | `signoff run` whole, each level |
+| Clock | 800 MHz (1,250 ps) at SS 0.63 V 100 C, 5% OCV | setup +88.9 ps, hold +6.4 ps | setup +53.2 ps, hold +5.9 ps (partitions by their views); flat setup +10.0 ps, hold +6.5 ps | sign-off slack; flat timing script |
 | Throughput in a burst | 1.0 report a cycle per partition | 1.022 | 1.022 | bench `+test=workload` |
 | Report-to-write latency | at most 7 cycles | 6 (asserted) | | bench, every run |
 | Clock insertion, flat | at most 595 ps | 192 ps inside | 559.4 ps slow, 423.2 typical, 352.7 fast | flat timing script |
 | Clock skew, flat | within 100 ps | 18.9 ps inside | 38.3 ps slow, 23.3 typical, 24.8 fast | flat timing script |
-| SLVT share | at most 25% | 0.2% | 0% | own check; placement report |
-| Utilization at floorplan | 54% | 53.9% | | own check |
-| Channels between partitions | at most 10 um | | 6.3 um | top floorplan |
-| Static IR drop | 0.7% partition, 1.8% top | 0.395% | 1.24% VDD, 1.64% VSS | sign-off ir |
+| SLVT share | at most 25% per level | 0.2% | 0% | SLVT check |
+| Utilization at floorplan | 54% | 53.9% | | utilization check |
+| Channels between partitions | at most 10 um | | 6.48 um | channel check |
+| Static IR drop | 2.5% per rail, shared 0.7% and 1.8% | 0.286% VDD, 0.395% VSS | 1.242% VDD, 1.638% VSS; sums 1.528% and 2.032% | sign-off ir; IR split check |
+| Mutants caught | 85%, control 70% | 86.7%, 85% | 96.7%, 80% | sign-off mutants |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | sign-off coverage |
 | Cells as placed | 24,000 and 14,000 planned | 27,204 | 35,069 | runs table |
 | Router DRC | none | 0 | 0 | sign-off routing |
 
 ## Status
 
-The figures above come from commit 08a341d and the runs recorded in `runs/`.
-The design is **not signed off**: no level has a SIGNOFF PASS yet.
+The figures above come from commit 1a5a47c and the runs recorded in `runs/`
+(run record "Both levels signed off, whole runs"). A `make signoff` from a
+clean checkout of that commit rebuilt both levels in 61 minutes, with DEFs
+identical to those of the recorded runs. It gave SIGNOFF PASS for the
+partition, and for the top every check passed but `record`, since that
+commit had no recorded row of the top yet; the recorded row was added by the
+top's whole run right after. All the project's own checks passed in it.
+
+Both levels give SIGNOFF PASS in their whole runs with `--record`, and the
+own checks pass. The design counts as signed off once one `make signoff`
+from a clean checkout gives SIGNOFF PASS at both levels; that run, on the
+commit that holds the top's recorded row, had not finished at this commit.
 
 Closed:
+- RTL freeze is declared at commit ada5af6 (RTL unchanged since the tracker
+  restructuring), with the outlines: partition 90.288 x 134.460 um, top
+  388.692 x 299.970 um. Later RTL changes need a reason from a report, a
+  review or a failing test.
 - All RTL is in at full size, with `TRACKER_DEPTH` set to 64 (the nearest
   accepted depth to the planned size; the specification's planned sizes are
   corrected).
 - The testbench passes all ten runs in the Verilator build and prints
-  `FIGURE partition_burst_rate 1.022`. Nine of them also passed in the
-  four-state simulator; the tenth, `+test=lists`, has not been run there.
-- The partition reaches GDS. Its whole sign-off run passes 27 checks, with
-  five not applicable, and leaves `mutants` open (24 of 30 caught, 80%
-  against 85%). Its figures are recorded in `runs/signoff.csv`.
-- The top reaches GDS with its clock trunk and the partitions' layouts merged
-  in, and its sign-off timing and layout groups pass. Flat timing across both
-  levels meets the insertion and skew limits at every corner, and the scan
-  shift simulation passes through all 19 chains.
-- The four-state reset check from all X passes on the RTL and on the final
-  netlists of both levels: no control output is unknown after reset.
-- Mutants at the top: 29 of 30 (96.7%) and 16 of 20 in control logic (80%).
+  `FIGURE partition_burst_rate 1.022`.
+- Scan shift passes through all 19 chains, and the four-state reset check
+  from all X passes on the RTL and on the final netlists of both levels.
+- `make handoff` collects each level's GDS, LEF, Liberty per corner,
+  netlist, SPEF and constraints.
 
-Open (each stands in `signoff/pending` or below):
-- The partition's mutants: two more of 30 to catch.
-- The top's whole sign-off run (function, logic, decks and levels groups) has
-  not run yet.
-- RTL freeze is not declared, and the kit update and its ECO have not
-  started.
+Open and known weaknesses:
+- The kit update and its ECO at both levels have not started.
+- Surviving mutants: four in the partition (idle SRAM read enables held at
+  1, an empty list slot's match, a grant in the same cycle as the list
+  request, which the top never sends) and one of 30 plus four of 20 control
+  ones at the top. They are described in the run record.
+- The top's DRC deck checks a sample of windows (234 of 1,170 in the
+  recorded run).
+- The bench's bound on the gap between dump beats holds only while reports
+  do not all address one bank, and no test runs such a burst during a dump.
+- The partition power (58.75 mW each, 51.5 mW of it the SRAMs' Liberty
+  energies and the 2 mW per SRAM of the limits) is far above the plan's
+  SRAM-only premise, and the SRAM has no layout, so the drop is an estimate.
+- The tracker restructuring rests on co-simulation at depths 16, 32 and 64,
+  a k-induction proof at depth 16 only, the bench, and the equivalence proofs
+  of the netlists against the RTL.
 
 ## Building
 
@@ -75,6 +95,8 @@ what the tests import and calls it.
 | `make synth floorplan place cts route final views` | the partition's stages, each saving its database under `build/bet_part` |
 | `make bet_top-place` and the other `bet_top-*` targets | the top's stages under `build/bet_top` |
 | `make part-checks` | the project's own checks of the partition (SLVT share, utilization, hold buffers at the SRAM inputs, SRAM clock slew) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make handoff` | the hand-off views of both levels under `build/handoff` |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
