@@ -102,3 +102,9 @@ reset); they are listed in the top's report.
 
 The SRAM has a typical timing view and no layout, so its paths, its power and
 the drop remain estimates.
+
+``make signoff`` from a clean checkout of commit 9949c6b then rebuilt both
+levels and repeated both runs and the own checks in 40 minutes: SIGNOFF PASS
+at both levels, every own check passing, the same figures and identical DEFs.
+The top's GDS differs byte-wise between the two builds, since its stream
+writes time stamps.

@@ -36,18 +36,16 @@ its paths, its power and the drop are estimates.
 
 ## Status
 
-The figures above come from commit 1a5a47c and the runs recorded in `runs/`
-(run record "Both levels signed off, whole runs"). A `make signoff` from a
-clean checkout of that commit rebuilt both levels in 61 minutes, with DEFs
-identical to those of the recorded runs. It gave SIGNOFF PASS for the
-partition, and for the top every check passed but `record`, since that
-commit had no recorded row of the top yet; the recorded row was added by the
-top's whole run right after. All the project's own checks passed in it.
+The figures above come from commit 9949c6b and the runs recorded in `runs/`
+(run record "Both levels signed off, whole runs").
 
-Both levels give SIGNOFF PASS in their whole runs with `--record`, and the
-own checks pass. The design counts as signed off once one `make signoff`
-from a clean checkout gives SIGNOFF PASS at both levels; that run, on the
-commit that holds the top's recorded row, had not finished at this commit.
+**The design is signed off.** `make signoff` from a clean checkout of commit
+9949c6b rebuilt both levels to GDS, gave SIGNOFF PASS for `bet_part` (28
+checks passed, 6 not applicable) and for `bet_top` (29 passed, 5 not
+applicable), and every own check passed, in 40 minutes on 15 cores. Its
+figures equal the recorded ones, and its DEFs are identical to those of the
+recorded runs. The `lock` check is not applicable in such a checkout, which
+has no copy of the locked limits beside it; it passes in the recorded runs.
 
 Closed:
 - RTL freeze is declared at commit ada5af6 (RTL unchanged since the tracker
