@@ -162,3 +162,22 @@ handoff: layouts
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
+
+# the kit update, built from the installed kit; the frozen layouts hold banned
+# cells until the ECO replaces them, so the count is not part of sign-off
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_UPDATE := build/kit_update
+.PHONY: kit-update banned-cells
+
+kit-update: $(KIT_UPDATE)/banned_cells.txt
+
+$(KIT_UPDATE)/banned_cells.txt: scripts/kit_update.py scripts/check_floorplan.py \
+  $(PART_SETUP) flow/bet_top/setup.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
+	python3 scripts/kit_update.py $(KIT_UPDATE)
+
+banned-cells: $(KIT_UPDATE)/banned_cells.txt $(PART_BUILD)/6_final.def build/bet_top/6_final.def
+	failed=0; \
+	for layout in $(PART_BUILD)/6_final.def build/bet_top/6_final.def; do \
+	  echo "$$layout"; python3 scripts/count_banned.py $< $$layout || failed=1; \
+	done; \
+	exit $$failed
