@@ -466,6 +466,27 @@ routed database of each level, repairs timing and routes the changed nets
 again. Macros, outlines and pins stay where they are, and at most 5% of the
 standard-cell instances change besides the replaced ones.
 
+``make kit-update`` builds the updated kit under ``build/kit_update`` and
+checks its own output. A cell is of smallest drive when no SLVT cell of the
+same function has a smaller drive. The function is the master name without
+its drive suffix and threshold flavour, so INVxp33 and INVx1 share INV. The
+kit's Liberty gives no drive strength, and area and maximum capacitance tie
+within some functions, so the drive is read from the suffix as a number, with
+p as the decimal point (xp25 is 0.25, x1p5 is 1.5). Every SLVT function loses
+its weakest variant, and the 48 functions that have a single SLVT variant lose
+SLVT altogether. A gate counts as AOI or OAI when its Liberty function is the
+complement of an expression that mixes AND and OR terms, which takes in
+A2O1A1O1I beside the cells named AOI and OAI. The rules ban 94 and 66 cells,
+139 in all. The extraction rules scale the coupling and fringe capacitance of
+each wire by its own layer's factor. The flow's per-layer capacitances take
+the same factors, and its average wire capacitance takes 1.0867, the factor
+for two thirds of the wire on M1 to M4 and one third on M5 to M7, which is the
+split of the routed frozen layouts (63% to 73% on M1 to M4).
+
+``make banned-cells`` counts the banned instances of both levels. The frozen
+layouts hold 21 in each partition (FAx1, AO32x1, AND5x1, AO221x1 and OR3x1 in
+SLVT) and one at the top (AOI221x1 in RVT).
+
 Verification
 ------------
 

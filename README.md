@@ -63,7 +63,10 @@ Closed:
   netlist, SPEF and constraints.
 
 Open and known weaknesses:
-- The kit update and its ECO at both levels have not started.
+- The kit update is built by script (`make kit-update`: 139 banned cells,
+  scaled capacitances), and the frozen layouts hold 21 banned instances in
+  each partition and one at the top (`make banned-cells`). The ECO at both
+  levels has not started.
 - Surviving mutants: four in the partition (idle SRAM read enables held at
   1, an empty list slot's match, a grant in the same cycle as the list
   request, which the top never sends) and one of 30 plus four of 20 control
@@ -95,6 +98,7 @@ what the tests import and calls it.
 | `make part-checks` | the project's own checks of the partition (SLVT share, utilization, hold buffers at the SRAM inputs, SRAM clock slew) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
 | `make handoff` | the hand-off views of both levels under `build/handoff` |
+| `make kit-update`, `make banned-cells` | the updated kit under `build/kit_update`, and the count of its banned cells in both levels' layouts |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
