@@ -108,3 +108,7 @@ levels and repeated both runs and the own checks in 40 minutes: SIGNOFF PASS
 at both levels, every own check passing, the same figures and identical DEFs.
 The top's GDS differs byte-wise between the two builds, since its stream
 writes time stamps.
+
+``make handoff`` then wrote the 24 hand-off files of both levels (292 MB,
+with SHA256SUMS) from the same layouts: GDS, LEF, slow, typical and fast
+Liberty, netlist and SPEF of each level, and the sign-off constraints.
