@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.038]
 [[goal]]
 figure = "bench_partition_burst_rate"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 12141

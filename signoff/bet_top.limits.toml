@@ -61,3 +61,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_partition_burst_rate"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 116596
