@@ -44,18 +44,17 @@ save_stage $build_dir/6_final
 write_verilog -remove_cells [concat TAPCELL* $fill_cells] $build_dir/6_final.v
 
 # layout, with the partition's own once its flow has streamed it
-set layouts $cell_gds
+set blocks {}
 set empty_cells {fakeregfile_.*}
 if {[file exists $partition_gds]} {
-  lappend layouts $partition_gds
+  lappend blocks $partition_gds
 } else {
   puts "gds: the partition has no layout yet, so it stays an empty cell in the top's"
   append empty_cells "|$partition"
 }
-exec klayout -b -r flow/bet_top/stream_gds.py -rd def_file=$build_dir/6_final.def -rd gds_file=$build_dir/6_final.gds \
-  -rd lyt=$layer_map -rd lefs=[lmap lef [concat $tech_lef $cell_lefs $macro_lefs] {file normalize $lef}] \
-  -rd cells=[lmap gds $layouts {file normalize $gds}] \
-  -rd empty=$empty_cells >@ stdout 2>@ stderr
+exec klayout -b -r flow/lib/stream_gds.py -rd def_file=$build_dir/6_final.def -rd gds_file=$build_dir/6_final.gds \
+  -rd lyt=$layer_map -rd lefs=[concat $tech_lef $cell_lefs $macro_lefs] -rd cells=$cell_gds \
+  -rd blocks=$blocks -rd empty=$empty_cells >@ stdout 2>@ stderr
 
 # extracted timing at every corner
 # the kit has one set of extraction rules, so one file serves all corners
