@@ -53,7 +53,7 @@ $(BET_TOP_BUILD)/4_cts.odb: $(BET_TOP_BUILD)/3_place.odb flow/bet_top/clock.tcl 
 $(BET_TOP_BUILD)/5_route.odb: $(BET_TOP_BUILD)/4_cts.odb flow/bet_top/route.tcl
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/route.tcl > $(BET_TOP_LOGS)/5_route.log 2>&1
 
-$(BET_TOP_BUILD)/6_final.odb: $(BET_TOP_BUILD)/5_route.odb flow/bet_top/final.tcl
+$(BET_TOP_BUILD)/6_final.odb: $(BET_TOP_BUILD)/5_route.odb flow/bet_top/final.tcl flow/lib/stream_gds.py
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/final.tcl > $(BET_TOP_LOGS)/6_final.log 2>&1
 
 $(BET_TOP_BUILD)/%.def: $(BET_TOP_BUILD)/%.odb ;
