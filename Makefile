@@ -181,3 +181,19 @@ banned-cells: $(KIT_UPDATE)/banned_cells.txt $(PART_BUILD)/6_final.def build/bet
 	  echo "$$layout"; python3 scripts/count_banned.py $< $$layout || failed=1; \
 	done; \
 	exit $$failed
+
+# the top's supply feed points for sign-off, written from the floorplan
+# settings and the partition's floorplan; the check fails on a stale copy
+POWER_SOURCES := signoff/bet_top.power.toml
+POWER_SOURCES_FRESH := build/power_sources/bet_top.power.toml
+.PHONY: power-sources check-power-sources
+
+power-sources: $(PART_BUILD)/2_floorplan.def
+	python3 scripts/power_sources.py --partition-def $< --output $(POWER_SOURCES)
+
+check-power-sources: $(PART_BUILD)/2_floorplan.def
+	mkdir -p $(dir $(POWER_SOURCES_FRESH))
+	python3 scripts/power_sources.py --partition-def $< --output $(POWER_SOURCES_FRESH)
+	diff -u $(POWER_SOURCES) $(POWER_SOURCES_FRESH) || { echo "$(POWER_SOURCES) is stale: run make power-sources"; exit 1; }
+
+ci-flow: check-power-sources

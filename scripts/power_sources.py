@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Write the top's supply feed points for sign-off from its floorplan and power grid settings."""
+import argparse
+import math
+import sys
+
+from check_floorplan import read_def, read_lef, read_settings
+
+SIZES = ["west_strip", "spine", "channel_width", "column_grid", "upper_strap_width",
+         "bump_size", "bump_pitch", "m9_strap_pitch", "m9_pair_gap"]
+COLUMNS = 4
+BUMP_LAYER = "M9"
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-6) * grid
+
+
+def core_site(paths):
+    sizes = set()
+    for path in paths:
+        name = None
+        core = False
+        for line in open(path):
+            words = line.split()
+            if len(words) == 2 and words[0] == "SITE":
+                name = words[1]
+                core = False
+            elif name and words[:2] == ["CLASS", "CORE"]:
+                core = True
+            elif name and words[:1] == ["SIZE"] and core:
+                sizes.add((float(words[1]), float(words[3])))
+            elif name and words == ["END", name]:
+                name = None
+    if len(sizes) != 1:
+        raise SystemExit("FAIL: %d core site sizes in %s" % (len(sizes), " ".join(paths)))
+    return sizes.pop()
+
+
+def bank_strip(partition_def, bank_lefs):
+    """Lower edge and height of the partition's row of banks, and its outline."""
+    die, components, _, _, _, _ = read_def(partition_def)
+    masters = read_lef(bank_lefs)
+    banks = [(master, y) for master, _, _, y, _ in components.values()
+             if master in masters and masters[master]["class"].startswith("BLOCK")]
+    if not banks:
+        raise SystemExit("FAIL: %s places no bank" % partition_def)
+    bottom = min(y for _, y in banks)
+    top = max(y + masters[master]["size"][1] for master, y in banks)
+    return bottom, top - bottom, die[2] - die[0], die[3] - die[1]
+
+
+def feed_points(settings, site, strip):
+    site_width, row_height = site
+    bank_bottom, bank_height, part_width, part_height = strip
+    number = {name: float(settings[name]) for name in SIZES}
+
+    # die, as the floorplan sizes it
+    column_step = snap_up(part_width + number["channel_width"], number["column_grid"])
+    west_edge = snap_up(number["west_strip"], number["column_grid"])
+    north_row_y = snap_up(part_height + number["spine"], row_height)
+    die_width = snap_up(west_edge + (COLUMNS - 1) * column_step + part_width, site_width)
+
+    # bump rows
+    # from the south row's bank strip to the north row's, no further apart
+    # than the bump pitch; the south row is mirrored, so its banks face the
+    # die's south edge
+    bank_centre = bank_bottom + bank_height / 2
+    south = part_height - bank_centre
+    north = north_row_y + bank_centre
+    intervals = math.ceil((north - south) / number["bump_pitch"] - 1e-6)
+    rows = [south + (north - south) * row / intervals for row in range(intervals + 1)]
+
+    # M9 straps
+    # each pitch starts with the ground net, and the power net follows half a
+    # pitch later; a strap that would cross the die's east edge is left out
+    width = number["upper_strap_width"]
+    pitch = number["m9_strap_pitch"]
+    straps = {"VSS": [], "VDD": []}
+    for side in (-1, 1):
+        offset = pitch / 4 + side * number["m9_pair_gap"] / 2
+        for net, shift in (("VSS", 0.0), ("VDD", pitch / 2)):
+            x = offset + shift
+            while x + width / 2 <= die_width:
+                straps[net].append(x)
+                x += pitch
+
+    # bump columns
+    # straps of one rail closer than half a bump pitch stand under one bump
+    columns = {}
+    for net, centres in straps.items():
+        columns[net] = []
+        for x in sorted(centres):
+            if columns[net] and x - columns[net][-1][-1] < number["bump_pitch"] / 2:
+                columns[net][-1].append(x)
+            else:
+                columns[net].append([x])
+
+    # points along each strap under a pad, one strap width apart, end to end
+    half_span = (number["bump_size"] - width) / 2
+    offsets = [-half_span + step * width for step in range(int(2 * half_span / width + 1e-6) + 1)]
+    lines = {}
+    for net in ("VDD", "VSS"):
+        lines[net] = []
+        for column in columns[net]:
+            for y in rows:
+                for x in column:
+                    lines[net].append(["[\"%s\", %.3f, %.3f]" % (BUMP_LAYER, x, y + offset) for offset in offsets])
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--setup", default="flow/bet_top/setup.tcl")
+    parser.add_argument("--partition-setup", default="flow/bet_part/setup.tcl")
+    parser.add_argument("--partition-def", required=True, help="any layout of the partition from its floorplan on")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.setup, ["cell_lefs"] + SIZES)
+    bank_lefs = read_settings(args.partition_setup, ["macro_lefs"])["macro_lefs"].split()
+    site = core_site(settings["cell_lefs"].split())
+    lines = feed_points(settings, site, bank_strip(args.partition_def, bank_lefs))
+
+    text = ["# generated by scripts/power_sources.py from %s and the partition's floorplan; "
+            "run make power-sources after changing either" % args.setup, "[power]"]
+    for net in ("VDD", "VSS"):
+        text.append("sources.%s = [" % net)
+        for points in lines[net]:
+            text.append("  " + ", ".join(points) + ",")
+        text.append("]")
+    with open(args.output, "w") as output:
+        output.write("\n".join(text) + "\n")
+    print("power sources: %s, %s" % (args.output, ", ".join(
+        "%s %d points" % (net, sum(len(points) for points in lines[net])) for net in ("VDD", "VSS"))))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
