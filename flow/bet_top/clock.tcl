@@ -2,6 +2,7 @@ source flow/bet_top/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
+source tools/layout_hooks.tcl
 set_thread_count $thread_count
 
 define_corners slow fast

@@ -2,6 +2,7 @@ source flow/bet_top/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
+source tools/layout_hooks.tcl
 set_thread_count $thread_count
 
 define_corners slow typical fast
@@ -29,7 +30,7 @@ extract_parasitics -ext_model_file $rcx_rules
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 detailed_route -output_drc $build_dir/reports/6_final_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-check_wiring
+check_routed_wires
 
 # fill
 filler_placement $fill_cells

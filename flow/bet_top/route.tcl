@@ -2,6 +2,7 @@ source flow/bet_top/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
+source tools/layout_hooks.tcl
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -69,12 +70,12 @@ set_propagated_clock [all_clocks]
 # repair on the extracted wires, routing the changes again; its own quick
 # extraction read hold between the leaves some 15 ps better than the full
 # one, so it extracts every net exactly here
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules -exact]
+repair_hold_on_routes $hold_margin $rcx_rules
 
 # a round that the repair takes back can leave markers behind, which a last
 # pass of the router clears
 detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
 puts "route: [route_markers $drc_report] markers"
-check_wiring
+check_routed_wires
 
 save_stage $build_dir/5_route

@@ -252,4 +252,4 @@ foreach name $trunk_cells {
   lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
 set_dont_touch $trunk_cells
-set_net_routing -layers $trunk_layers $trunk_nets
+keep_on_layers $trunk_layers $trunk_nets
