@@ -197,3 +197,47 @@ check-power-sources: $(PART_BUILD)/2_floorplan.def
 	diff -u $(POWER_SOURCES) $(POWER_SOURCES_FRESH) || { echo "$(POWER_SOURCES) is stale: run make power-sources"; exit 1; }
 
 ci-flow: check-power-sources
+
+# the kit-update ECO of each level, on its frozen routed layout
+# the top's ECO reads the partition ECO's views, and streams its layout
+PART_ECO := build/$(PART)_eco
+TOP_ECO := build/bet_top_eco
+ECO_KIT := $(KIT_UPDATE)/banned_cells.txt
+ECO_PART_VIEWS := $(PART_ECO)/views/$(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART_ECO)/views/$(PART).$(corner).lib)
+.PHONY: eco eco-part eco-top eco-pictures
+
+eco: eco-part eco-top eco-pictures
+eco-part: $(PART_ECO)/6_final.gds $(ECO_PART_VIEWS)
+eco-top: $(TOP_ECO)/6_final.gds
+eco-pictures: $(PART_ECO)/6_final.png $(TOP_ECO)/6_final.png
+
+$(PART_ECO)/5_route.odb: $(PART_BUILD)/6_final.odb $(ECO_KIT) flow/$(PART)/eco.tcl $(PART_SETUP) $(PART_SDC) $(FLOW_LIB)
+	mkdir -p $(PART_ECO)/logs
+	$(call place_and_route,flow/$(PART)/eco.tcl,$(PART_ECO)/logs/5_route.log)
+
+$(PART_ECO)/6_final.odb: $(PART_ECO)/5_route.odb flow/$(PART)/eco_final.tcl flow/lib/stream_gds.py
+	$(call place_and_route,flow/$(PART)/eco_final.tcl,$(PART_ECO)/logs/6_final.log)
+
+$(PART_ECO)/6_final.def $(PART_ECO)/6_final.v $(PART_ECO)/6_final.gds $(PART_ECO)/6_final.spef: $(PART_ECO)/6_final.odb ;
+
+$(PART_ECO)/views/$(PART).%.lib: $(PART_ECO)/6_final.odb flow/$(PART)/eco_views.tcl constraints/$(PART).views.sdc constraints/$(PART).common.sdc
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(call place_and_route,flow/$(PART)/eco_views.tcl,$(PART_ECO)/logs/views.$*.log)
+
+$(PART_ECO)/views/$(PART).lef: $(PART_ECO)/views/$(PART).slow.lib ;
+
+$(TOP_ECO)/5_route.odb: build/bet_top/6_final.odb $(ECO_PART_VIEWS) $(ECO_KIT) flow/bet_top/eco.tcl flow/bet_top/setup.tcl $(BET_TOP_SDC) $(FLOW_LIB)
+	mkdir -p $(TOP_ECO)/logs
+	$(call place_and_route,flow/bet_top/eco.tcl,$(TOP_ECO)/logs/5_route.log)
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route.odb $(PART_ECO)/6_final.gds flow/bet_top/eco_final.tcl flow/lib/stream_gds.py
+	$(call place_and_route,flow/bet_top/eco_final.tcl,$(TOP_ECO)/logs/6_final.log)
+
+$(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef: $(TOP_ECO)/6_final.odb ;
+
+$(PART_ECO)/6_final.png: $(PART_ECO)/6_final.def flow/$(PART)/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(PART)/picture.tcl > $(PART_ECO)/logs/6_final.png.log
+
+$(TOP_ECO)/6_final.png: $(TOP_ECO)/6_final.def flow/bet_top/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads 4 flow/bet_top/picture.tcl > $(TOP_ECO)/logs/6_final.png.log 2>&1
