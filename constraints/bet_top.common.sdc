@@ -11,10 +11,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port budgets
-# counted from the mean clock arrival at the registers
+# counted from the mean clock arrival at the top's registers; a flat timing
+# run of both levels brings its own port_reference, since there the
+# partitions' registers would move the mean
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set apb_clock [at_mean_arrival apb_pclk]
+if {[info commands port_reference] eq ""} {
+  proc port_reference {clock} {
+    at_mean_arrival $clock
+  }
+}
+set core_clock [port_reference clk]
+set apb_clock [port_reference apb_pclk]
 
 # report ports
 set report_inputs [get_ports {rpt_valid[*] rpt_data[*]}]

@@ -11,9 +11,18 @@ foreach lib $slow_libs {
     lappend libs $lib
   }
 }
+# the updated kit keeps the kit's file names
+set lib_dir ""
+if {[info exists ::env(FLAT_KIT_DIR)]} {
+  set lib_dir $::env(FLAT_KIT_DIR)/lib/NLDM
+}
 set corner_tag [dict get {slow _SS_ typical _TT_ fast _FF_} $corner]
 foreach lib $libs {
-  read_liberty [string map [list _SS_ $corner_tag] $lib]
+  set lib [string map [list _SS_ $corner_tag] $lib]
+  if {$lib_dir ne ""} {
+    set lib $lib_dir/[file tail $lib]
+  }
+  read_liberty $lib
 }
 
 # both netlists, linked flat
@@ -38,6 +47,34 @@ foreach partition $partitions {
 read_spef $::env(FLAT_TOP_SPEF)
 
 # functional constraints after the tree
+# the port budgets count from the top's registers, as when the partitions are
+# timed by their views; the mean over the partitions' registers as well lies
+# some 14 ps earlier at the slow corner, and its nearest register sits on
+# another branch of the tree
+proc port_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_part* $name]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend times [list [expr {($late + $early) / 2.0}] $name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+  set nearest [lindex [lsort -real -index 0 [lmap time $times {
+    list [expr {abs([lindex $time 0] - $mean)}] [lindex $time 1]
+  }]] 0 1]
+  puts [format "flat: port reference of %s at %s, nearest the mean %.1f ps of %d top registers" \
+    $clock $nearest $mean [llength $times]]
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
 set ::clock_tree_built 1
 read_sdc constraints/bet_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -89,7 +126,7 @@ puts [format "flat: %d clock pins of clk, %d of them at register files" [dict si
 puts [format "flat: latest %.1f ps at %s" {*}$latest]
 puts [format "flat: earliest %.1f ps at %s" {*}$earliest]
 puts [format "flat: insertion %.1f ps (limit %d), skew %.1f ps (limit %d)" $insertion $insertion_limit $skew $skew_limit]
-if {$insertion > $insertion_limit || $skew > $skew_limit} {
+if {$setup_slack < 0 || $hold_slack < 0 || $insertion > $insertion_limit || $skew > $skew_limit} {
   puts "flat: FAIL at the $corner corner"
   exit 1
 }

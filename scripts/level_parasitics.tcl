@@ -12,7 +12,8 @@ file mkdir [file dirname $stem]
 # taps, fill and decap have no timing view
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stem.v
 
-# a routed layout is extracted, a placed one estimated
+# a placed layout is estimated here; a routed one is extracted from its DEF by
+# the open extractor, as sign-off extracts it
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -20,10 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $stem.spef
-} else {
+file delete $stem.spef
+if {!$routed} {
   estimate_parasitics -placement -spef_file $stem.spef
 }
-puts "level: [file tail $::env(LEVEL_DB)] [expr {$routed ? {extracted} : {estimated from the placement}}]"
+puts "level: [file tail $::env(LEVEL_DB)] [expr {$routed ? {routed, extracted apart} : {estimated from the placement}}]"
