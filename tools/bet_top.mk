@@ -79,24 +79,55 @@ bet_top-early: $(BET_TOP_BUILD)/3_place.def
 BET_TOP_DB = $(firstword $(wildcard $(addprefix $(BET_TOP_BUILD)/,6_final.odb 5_route.odb 4_cts.odb)))
 BET_TOP_FLAT := $(BET_TOP_BUILD)/flat
 
-$(BET_TOP_FLAT)/bet_part.spef: $(BET_PART_DB) scripts/level_parasitics.tcl
-	mkdir -p $(BET_TOP_LOGS)
-	$(BET_TOP_ENV) LEVEL_SETUP=flow/bet_part/setup.tcl LEVEL_DB=$< LEVEL_OUT=$(BET_TOP_FLAT)/bet_part \
-	  $(BET_TOP_LAYOUT) scripts/level_parasitics.tcl > $(BET_TOP_LOGS)/flat_bet_part.log 2>&1
+# a level's netlist, and its parasitics: estimated where it is placed, and
+# extracted from the DEF by the open extractor where it is routed
+# $(call level_views,setup,database,stem,log,kit)
+level_views = mkdir -p $(dir $(3)) $(dir $(4)); \
+  $(BET_TOP_ENV) LEVEL_SETUP=$(1) LEVEL_DB=$(2) LEVEL_OUT=$(3) $(BET_TOP_LAYOUT) scripts/level_parasitics.tcl > $(4) 2>&1; \
+  [ -f $(3).spef ] || LEVEL_SETUP=$(1) LEVEL_DEF=$(basename $(2)).def LEVEL_OUT=$(3) $(5) \
+    openroad -no_splash -exit -threads 4 scripts/level_extract.tcl >> $(4) 2>&1
 
-$(BET_TOP_FLAT)/bet_top.spef: $(BET_TOP_DB) scripts/level_parasitics.tcl
-	$(BET_TOP_ENV) LEVEL_SETUP=flow/bet_top/setup.tcl LEVEL_DB=$< LEVEL_OUT=$(BET_TOP_FLAT)/bet_top \
-	  $(BET_TOP_LAYOUT) scripts/level_parasitics.tcl > $(BET_TOP_LOGS)/flat_bet_top.log 2>&1
+$(BET_TOP_FLAT)/bet_part.spef: $(BET_PART_DB) scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_part/setup.tcl,$<,$(BET_TOP_FLAT)/bet_part,$(BET_TOP_LOGS)/flat_bet_part.log,)
+
+$(BET_TOP_FLAT)/bet_top.spef: $(BET_TOP_DB) scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_top/setup.tcl,$<,$(BET_TOP_FLAT)/bet_top,$(BET_TOP_LOGS)/flat_bet_top.log,)
+
+# $(call flat_timing,folder,logs,kit)
+flat_timing = failed=0; \
+  for corner in slow typical fast; do \
+    $(BET_TOP_ENV) $(3) FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(1)/bet_part.v FLAT_PART_SPEF=$(1)/bet_part.spef \
+      FLAT_TOP_NETLIST=$(1)/bet_top.v FLAT_TOP_SPEF=$(1)/bet_top.spef \
+      $(BET_TOP_LAYOUT) scripts/flat_timing.tcl > $(2)/flat_$$corner.log 2>&1 || failed=1; \
+    grep '^flat' $(2)/flat_$$corner.log || failed=1; \
+  done; \
+  exit $$failed
 
 bet_top-flat: $(BET_TOP_FLAT)/bet_part.spef $(BET_TOP_FLAT)/bet_top.spef scripts/flat_timing.tcl
-	failed=0; \
-	for corner in slow typical fast; do \
-	  $(BET_TOP_ENV) FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(BET_TOP_FLAT)/bet_part.v FLAT_PART_SPEF=$(BET_TOP_FLAT)/bet_part.spef \
-	    FLAT_TOP_NETLIST=$(BET_TOP_FLAT)/bet_top.v FLAT_TOP_SPEF=$(BET_TOP_FLAT)/bet_top.spef \
-	    $(BET_TOP_LAYOUT) scripts/flat_timing.tcl > $(BET_TOP_LOGS)/flat_$$corner.log 2>&1 || failed=1; \
-	  grep '^flat' $(BET_TOP_LOGS)/flat_$$corner.log || failed=1; \
-	done; \
-	exit $$failed
+	$(call flat_timing,$(BET_TOP_FLAT),$(BET_TOP_LOGS),)
+
+# the same across both ECO levels, with the updated kit
+ECO_FLAT := build/bet_top_eco/flat
+ECO_FLAT_LOGS := build/bet_top_eco/logs
+ECO_FLAT_KIT := KIT_DIR=build/kit_update
+.PHONY: eco-flat eco-scan
+
+$(ECO_FLAT)/bet_part.spef: build/bet_part_eco/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_part/setup.tcl,$<,$(ECO_FLAT)/bet_part,$(ECO_FLAT_LOGS)/flat_bet_part.log,$(ECO_FLAT_KIT))
+
+$(ECO_FLAT)/bet_top.spef: build/bet_top_eco/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_top/setup.tcl,$<,$(ECO_FLAT)/bet_top,$(ECO_FLAT_LOGS)/flat_bet_top.log,$(ECO_FLAT_KIT))
+
+$(ECO_FLAT)/bet_part.v: $(ECO_FLAT)/bet_part.spef ;
+$(ECO_FLAT)/bet_top.v: $(ECO_FLAT)/bet_top.spef ;
+
+eco-flat: $(ECO_FLAT)/bet_part.spef $(ECO_FLAT)/bet_top.spef scripts/flat_timing.tcl
+	$(call flat_timing,$(ECO_FLAT),$(ECO_FLAT_LOGS),FLAT_KIT_DIR=build/kit_update)
+
+eco-scan: $(ECO_FLAT)/bet_top.v $(ECO_FLAT)/bet_part.v tools/bet_top_scan.sh scripts/bet_top_scan_tb.sv sim/fakeregfile_128x64.v
+	FLOW_HOME=$(FLOW_HOME) tools/bet_top_scan.sh $(ECO_FLAT)/bet_top.v $(ECO_FLAT)/bet_part.v build/bet_top_eco/scan \
+	  > $(ECO_FLAT_LOGS)/scan.log 2>&1
+	grep -E '^chain|^SCAN' $(ECO_FLAT_LOGS)/scan.log
 
 # early power-grid analysis with the planned bumps, on the placed top unless
 # another layout is named
