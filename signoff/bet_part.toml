@@ -6,6 +6,14 @@ synth = "build/bet_part/1_synth.v"
 def = "build/bet_part/6_final.def"
 gds = "build/bet_part/6_final.gds"
 
+# the partition at its own ports, including grants in a request's cycle,
+# which the top never sends
+[[extra_bench]]
+top = "bet_part_tb"
+files = ["tb/bet_part_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bet_part.func.sdc"]
