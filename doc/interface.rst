@@ -649,7 +649,8 @@ earlier snapshot stream and its grants. The stream then has exactly
 ``wp_ready`` pulse, two to four cycles after it.
 
 A grant that arrives in the same cycle as ``wp_req`` counts for the new
-stream.
+stream. The snapshot holds every report that the partition took five or more
+cycles before ``wp_req``, and none taken later than that.
 
 ``dmp_req`` restarts the table stream at entry 0 and discards earlier grants.
 A grant in the same cycle as ``dmp_req`` counts for the new stream, and beats
@@ -659,6 +660,12 @@ For each ``dmp_ready`` pulse the partition issues one read into its
 background lane and sends the beat when the read returns. A beat can take up
 to about forty cycles under a report burst while a sweep runs, since the
 walker and the dump reader take free bank slots in turn.
+
+A beat in the cycle right after ``wp_req`` or ``dmp_req`` was decided before
+the request and still belongs to the earlier stream. Every later beat belongs
+to the new stream, and grants of the earlier stream that are unanswered by
+then are discarded. The top's merge and dump wait for every grant to return
+before they request again, so the top never sees such a beat.
 
 The top grants no more beats than its buffer holds, so neither stream needs
 to be stalled inside the partition.
