@@ -119,19 +119,21 @@ SIGNOFF_JOBS ?= 10
 layouts:
 	$(MAKE) final views pictures
 	$(MAKE) bet_top-gds bet_top-pictures
+	$(MAKE) eco
 
 # an open item ends the command's run with exit 0, so each level's verdict is
 # read from its last line, and only SIGNOFF PASS counts
 signoff: layouts
 	mkdir -p build/logs
 	failed=""; \
-	for level in $(PART) bet_top; do \
+	for level in $(PART) bet_top $(PART)_eco bet_top_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/logs/signoff.$$level.log || true; \
 	  tail -1 build/logs/signoff.$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) -k own-checks 2>&1 | tee build/logs/own-checks.log || failed="$$failed own-checks"; \
+	$(MAKE) -k eco-checks 2>&1 | tee build/logs/eco-checks.log || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: both levels and the own checks pass"
+	echo "make signoff: all four levels and the own checks pass"
 
 # the specification's targets that sign-off does not measure
 own-checks: part-checks top-checks bet_top-flat bet_top-scan reset-x-final
@@ -241,3 +243,34 @@ $(PART_ECO)/6_final.png: $(PART_ECO)/6_final.def flow/$(PART)/picture.tcl
 $(TOP_ECO)/6_final.png: $(TOP_ECO)/6_final.def flow/bet_top/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -threads 4 flow/bet_top/picture.tcl > $(TOP_ECO)/logs/6_final.png.log 2>&1
+
+# the ECO's own targets: no banned cell, the frozen macros, outline and pins,
+# the change count, and the specification's targets again on the ECO layouts
+# (the starting utilization belongs to the floorplan, which the ECO keeps)
+.PHONY: eco-checks eco-part-checks eco-top-checks reset-x-eco
+
+eco-checks: eco-part-checks eco-top-checks eco-flat eco-scan reset-x-eco
+
+eco-part-checks: $(PART_ECO)/6_final.def $(PART_ECO)/6_final.v $(ECO_KIT)
+	python3 scripts/count_banned.py $(ECO_KIT) $(PART_ECO)/6_final.def
+	python3 scripts/check_frozen_layout.py $(PART_BUILD)/6_final.def $(PART_ECO)/6_final.def
+	python3 scripts/count_eco_changes.py $(PART_BUILD)/6_final.def $(PART_ECO)/6_final.def --banned $(ECO_KIT)
+	scripts/check_slvt.py --setup $(PART_SETUP) --def $(PART_ECO)/6_final.def
+	scripts/count_bank_hold_buffers.py --setup $(PART_SETUP) --def $(PART_ECO)/6_final.def
+	for mode in func shift; do \
+	  log=$(PART_ECO)/logs/bank_clock_slew.$$mode.log; \
+	  BUILD_DIR=$(PART_ECO) KIT_DIR=$(KIT_UPDATE) MODE=$$mode sta -no_splash -exit scripts/check_bank_clock_slew.tcl > $$log 2>&1 || \
+	    { grep '^bank clock slew\|rror' $$log; exit 1; }; \
+	  grep '^bank clock slew' $$log; \
+	done
+
+eco-top-checks: $(TOP_ECO)/6_final.def $(ECO_KIT)
+	python3 scripts/count_banned.py $(ECO_KIT) $(TOP_ECO)/6_final.def
+	python3 scripts/check_frozen_layout.py build/bet_top/6_final.def $(TOP_ECO)/6_final.def
+	python3 scripts/count_eco_changes.py build/bet_top/6_final.def $(TOP_ECO)/6_final.def --banned $(ECO_KIT)
+	scripts/check_slvt.py --setup flow/bet_top/setup.tcl --def $(TOP_ECO)/6_final.def
+	scripts/check_channels.py --setup flow/bet_top/setup.tcl --def $(TOP_ECO)/6_final.def
+	scripts/check_ir_split.py build/signoff/$(PART)_eco/report.json build/signoff/bet_top_eco/report.json
+
+reset-x-eco: $(TOP_ECO)/6_final.v $(PART_ECO)/6_final.v
+	RESET_X_BUILD=build/reset_x_eco tools/reset_x.sh $^

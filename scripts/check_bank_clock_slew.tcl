@@ -16,6 +16,10 @@ proc set_max_transition {args} {
   sdc_set_max_transition {*}$args
 }
 
+# an ECO layout is read with the updated kit, which keeps the kit's file names
+if {[info exists ::env(KIT_DIR)]} {
+  set slow_libs [lmap lib $slow_libs {file join $::env(KIT_DIR) lib NLDM [file tail $lib]}]
+}
 read_corner_views $timing_corners $slow_libs $macro_libs
 read_verilog $build_dir/6_final.v
 link_design $design
