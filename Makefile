@@ -146,24 +146,6 @@ top-checks: build/bet_top/6_final.def
 reset-x-final: build/bet_top/6_final.v $(PART_BUILD)/6_final.v
 	RESET_X_BUILD=build/reset_x_final tools/reset_x.sh $^
 
-# views for chip integration: each level's layout, abstract, timing views,
-# netlist, parasitics and constraints by mode
-HANDOFF := build/handoff
-
-handoff: layouts
-	$(MAKE) bet_top-own-views
-	rm -rf $(HANDOFF)
-	for level in $(PART) bet_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.*.lib $(HANDOFF)/$$level/; \
-	  mkdir -p $(HANDOFF)/$$level/constraints; \
-	  cp $$(ls constraints/$$level.*.sdc | grep -v '\.flow\.sdc$$') $(HANDOFF)/$$level/constraints/; \
-	done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
 
 # the kit update, built from the installed kit; the frozen layouts hold banned
 # cells until the ECO replaces them, so the count is not part of sign-off
@@ -274,3 +256,60 @@ eco-top-checks: $(TOP_ECO)/6_final.def $(ECO_KIT)
 
 reset-x-eco: $(TOP_ECO)/6_final.v $(PART_ECO)/6_final.v
 	RESET_X_BUILD=build/reset_x_eco tools/reset_x.sh $^
+
+# views for chip integration, of the frozen design and of its ECO: each
+# level's layout, netlist, parasitics and constraints by mode, and the
+# partition's abstract and timing views (the top's own as well); the
+# parasitics are those of the open extractor, as sign-off extracts them, and
+# serve every corner, since the kit has one set of rules
+HANDOFF := build/handoff
+TOP_ECO_VIEWS := $(addprefix $(TOP_ECO)/views/bet_top.,lef slow.lib typical.lib fast.lib)
+
+$(TOP_ECO)/views/bet_top.%.lib: $(TOP_ECO)/6_final.odb flow/bet_top/eco_views.tcl constraints/bet_top.views.sdc \
+  constraints/bet_top.common.sdc $(ECO_PART_VIEWS)
+	VIEW_CORNER=$* $(call place_and_route,flow/bet_top/eco_views.tcl,$(TOP_ECO)/logs/own_views_$*.log)
+
+$(TOP_ECO)/views/bet_top.lef: $(TOP_ECO)/views/bet_top.slow.lib ;
+
+# $(call handoff_level,set,level,build,views,flat)
+handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2)/constraints; \
+  cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds; \
+  cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v; \
+  cp $(5)/$(2).spef $(HANDOFF)/$(1)/$(2)/$(2).spef; \
+  cp $(4)/$(2).lef $(4)/$(2).slow.lib $(4)/$(2).typical.lib $(4)/$(2).fast.lib $(HANDOFF)/$(1)/$(2)/; \
+  cp $$(ls constraints/$(2).*.sdc | grep -v '\.flow\.sdc$$') $(HANDOFF)/$(1)/$(2)/constraints/
+
+handoff: layouts
+	$(MAKE) bet_top-own-views $(TOP_ECO_VIEWS) build/bet_top/flat/bet_top.spef build/bet_top/flat/bet_part.spef \
+	  $(TOP_ECO)/flat/bet_top.spef $(TOP_ECO)/flat/bet_part.spef
+	rm -rf $(HANDOFF)
+	$(call handoff_level,frozen,$(PART),$(PART_BUILD),$(PART_VIEWS),build/bet_top/flat)
+	$(call handoff_level,frozen,bet_top,build/bet_top,build/bet_top/views,build/bet_top/flat)
+	$(call handoff_level,eco,$(PART),$(PART_ECO),$(PART_ECO)/views,$(TOP_ECO)/flat)
+	$(call handoff_level,eco,bet_top,$(TOP_ECO),$(TOP_ECO)/views,$(TOP_ECO)/flat)
+	for set in frozen eco; do \
+	  (cd $(HANDOFF)/$$set && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS); \
+	  cat $(HANDOFF)/$$set/SHA256SUMS; \
+	done
+	$(MAKE) handoff-check
+
+# each set's top timed with the partition's abstract and view from that set,
+# against the flat timing of both levels; the margin covers the views' own
+# extraction (up to 10.5 ps off sign-off's at a crossing) and the timers'
+# credit on port paths
+READBACK_MARGIN := 15
+.PHONY: handoff-check
+
+handoff-check:
+	failed=0; \
+	for set in frozen eco; do \
+	  kit=""; logs=build/bet_top/logs; \
+	  if [ $$set = eco ]; then kit=KIT_DIR=$(KIT_UPDATE); logs=$(TOP_ECO)/logs; fi; \
+	  for corner in slow typical fast; do \
+	    log=$(HANDOFF)/readback.$$set.$$corner.log; \
+	    env $$kit HANDOFF_SET=$(HANDOFF)/$$set READBACK_CORNER=$$corner READBACK_MARGIN=$(READBACK_MARGIN) \
+	      FLAT_LOG=$$logs/flat_$$corner.log openroad -no_splash -exit -threads 4 scripts/abstract_readback.tcl > $$log 2>&1 || failed=1; \
+	    echo "$$set:"; grep '^readback' $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed

@@ -29,4 +29,7 @@ if {!$cuts} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(LEVEL_OUT).spef
+
+# the writer stamps the time, which would make every rebuild's file differ
+exec sed -i {1,10s/^\*DATE ".*"$/*DATE ""/} $::env(LEVEL_OUT).spef
 puts "level: [file tail $::env(LEVEL_DEF)] extracted with $kit_dir/rcx_patterns.rules and $cuts cut resistances"
