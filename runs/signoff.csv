@@ -12,6 +12,19 @@ bet_part,setup_slack_ns,0.088943
 bet_part,synth_cells,23476
 bet_part,timed_endpoints,24376
 bet_part,wire_length_um,212999
+bet_part_eco,bench_partition_burst_rate,1.022
+bet_part_eco,cell_area_um2,4511.01
+bet_part_eco,core_area_um2,8589.84
+bet_part_eco,die_area_um2,12140.1
+bet_part_eco,excepted_endpoints,0
+bet_part_eco,exceptions,4
+bet_part_eco,hold_slack_ns,0.00621
+bet_part_eco,period_ns,1.25
+bet_part_eco,power_mw,58.818
+bet_part_eco,setup_slack_ns,0.025653
+bet_part_eco,synth_cells,23476
+bet_part_eco,timed_endpoints,24376
+bet_part_eco,wire_length_um,213002
 bet_top,bench_partition_burst_rate,1.022
 bet_top,cell_area_um2,6508.64
 bet_top,core_area_um2,116386
