@@ -88,32 +88,94 @@ inverted outputs only.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views under
-``build/handoff``, one folder a level, with a SHA256SUMS list:
+The block is delivered twice. The frozen set is the design as signed off on
+the installed kit. The ECO set is the same design re-closed on the updated
+kit, whose rules ban the smallest-drive SLVT cells and the AOI and OAI gates
+of more than four inputs, and raise wire capacitance by 10% on M1 to M4 and
+6% on M5 to M7. A chip built with the updated kit takes the ECO set. The
+frozen set serves a chip that stays on the installed kit.
+
+``make handoff`` builds every level and writes each set under
+``build/handoff/frozen`` and ``build/handoff/eco``, one folder a level, with
+a SHA256SUMS list for each set. A second ``make handoff`` on the same
+databases gives the same lists, GDS included, since neither the layout
+writer nor the extractor stamps the time.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Level
+     - Corner or mode
+     - Made by
    * - ``LEVEL.gds``
-     - layout; the top's holds the partitions' layouts, and the SRAMs stay
-       empty cells, since the kit has no layout of them
+     - both
+     - every corner
+     - the final stage (``make final``, ``make bet_top-gds``; ``make eco``
+       for the ECO set); the top's holds the partitions' layouts, and the
+       SRAMs stay empty cells, since the kit has no layout of them
    * - ``LEVEL.lef``
-     - abstract, with pins and every used layer blocked over the outline
+     - both
+     - every corner
+     - the slow timing-view session; pins, and every used layer blocked
+       over the outline
    * - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
-     - timing views, each written alone from constraints without a driving
-       cell, with the clock's insertion delay in every arc
+     - both
+     - SS, TT and FF
+     - one view-writing session a corner (``make views``,
+       ``make bet_top-own-views``; the ECO views with the updated Liberty),
+       from constraints without a driving cell, with the clock's insertion
+       delay in every arc
    * - ``LEVEL.v``
-     - final netlist, without taps and fill
+     - both
+     - every corner
+     - the final stage, without taps and fill
    * - ``LEVEL.spef``
-     - extracted parasitics; the kit has one set of extraction rules, so one
-       file serves every corner
-   * - ``constraints/``
-     - the sign-off constraints by mode (``func``, ``shift``) and the files
-       that they read
+     - both
+     - SS, TT and FF
+     - the open extractor on the final DEF with the kit's cut resistances,
+       as sign-off extracts it (``make bet_top-flat``, ``make eco-flat``);
+       the kit has one set of extraction rules, so one file serves every
+       corner, and the ECO set's is extracted with the scaled rules
+   * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - both
+     - functional and scan shift
+     - the sign-off constraints of each mode and the files that they read;
+       the ECO set's are the same files
 
 The top's views time the paths inside the partitions by the partitions' own
 views. The constraints read the sign-off command's helper for port budgets
 counted from the mean clock arrival (``/opt/signoff/sdc.tcl``), which chip
-integration must replace by its own latencies.
+integration must replace by its own latencies. Paths into the SRAMs, the
+block's power and its IR drop rest on the SRAM's typical-only timing view
+and on 2 mW for each SRAM, and are estimates in both sets.
+
+``make handoff-check`` reads each set back: it times the set's top netlist
+and parasitics with the partition's abstract and timing view of the same set,
+at every corner, and compares the worst setup and hold slack with the flat
+timing of both levels' netlists. They must agree within 15 ps, which covers
+the views' own extraction (up to 10.5 ps off sign-off's at a crossing) and the
+timers' credit on port paths. Only the functional mode is compared, and only
+the worst slack, not every endpoint.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banned cells replaced
+     - Other cells changed
+   * - partition
+     - 21 SLVT cells (13 FAx1, 4 AO32x1, 2 AND5x1, AO221x1, OR3x1) by their
+       LVT twins of the same footprint
+     - 9 resized for setup at the slow corner (0.03% of 28,447)
+   * - top
+     - one AOI221x1 by an AO22x1 into a NOR2x1
+     - none
+
+A cell is of smallest drive when no SLVT cell of the same function, read
+from the master name without its drive suffix and flavour, has a smaller
+drive. Macros, outlines, pins and the partitions' places in the top are those
+of the frozen set.

@@ -487,6 +487,27 @@ split of the routed frozen layouts (63% to 73% on M1 to M4).
 layouts hold 21 in each partition (FAx1, AO32x1, AND5x1, AO221x1 and OR3x1 in
 SLVT) and one at the top (AOI221x1 in RVT).
 
+``make eco`` applies the update to the frozen routed database of each level,
+the partition first. Each banned SLVT cell takes its LVT twin, which has the
+same footprint and pins, so it moves no wire. No allowed cell has the
+function of AOI221, so the top's one becomes an AO22 into a NOR2 with the C
+input, both named ``eco_banned_*`` and placed beside the old cell. The ECO
+keeps the frozen parasitics on every net that it leaves alone, times the
+result with the updated Liberty and the scaled extraction at every corner,
+and repairs only what then misses: setup at the slow corner with the flow's
+10 ps margin in the partition, and hold only where a corner falls below the
+5 ps margin. Every cell that was not changed stays locked while the new and
+resized ones are legalized. The nets of new, moved and resized cells are
+routed again, and the fill, the netlist, the layout and the partition's
+views follow. The ECO levels have their own sign-off configurations,
+``bet_part_eco`` and ``bet_top_eco``, with the same locked limits, the
+updated Liberty and extraction rules as their corners, and the frozen
+layout's pins, pin order and outline as a kept start. ``make eco-checks``
+adds the ECO's own targets: no banned instance, macros, rows, outline and
+pins equal to the frozen layout's, at most 5% of the frozen standard cells
+changed besides the replacements, and the specification's targets again on
+the ECO layouts.
+
 Verification
 ------------
 
