@@ -39,3 +39,17 @@ bet_top,setup_slack_ns,0.053166
 bet_top,synth_cells,30307
 bet_top,timed_endpoints,40168
 bet_top,wire_length_um,455939
+bet_top_eco,bench_partition_burst_rate,1.022
+bet_top_eco,cell_area_um2,6508.66
+bet_top_eco,core_area_um2,116386
+bet_top_eco,die_area_um2,116596
+bet_top_eco,excepted_endpoints,6252
+bet_top_eco,exceptions,15
+bet_top_eco,hold_slack_ns,0.006944
+bet_top_eco,max_delays_ns,11.06
+bet_top_eco,period_ns,1.25
+bet_top_eco,power_mw,481.54
+bet_top_eco,setup_slack_ns,0.03157
+bet_top_eco,synth_cells,30307
+bet_top_eco,timed_endpoints,40168
+bet_top_eco,wire_length_um,455938
