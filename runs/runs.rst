@@ -118,6 +118,54 @@ Figures on SRAM paths are estimates (typical-only view).
      - 43,033
      - 6,509
      - Both levels signed off, whole runs
+   * - 9
+     - 4c426a1
+     - both, flat
+     - flat timing, frozen
+     - +48.7
+     - 0
+     - +5.6
+     - 
+     - 
+     - 
+     - 
+     - Flat timing against the top's sign-off, and under the kit update
+   * - 10
+     - 6bd4f5a
+     - partition ECO
+     - whole sign-off
+     - +25.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 28,447
+     - 4,511
+     - Kit-update ECO of both levels
+   * - 11
+     - 16e5d6f
+     - top ECO
+     - whole sign-off
+     - +31.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 43,034
+     - 6,509
+     - Kit-update ECO of both levels
+   * - 12
+     - 4c426a1
+     - both ECO, flat
+     - flat timing, updated kit
+     - +25.3
+     - 0
+     - +6.2
+     - 
+     - 
+     - 
+     - 
+     - Kit-update ECO of both levels
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -6,81 +6,90 @@ word; the block adds it into a table entry of 1,024 per partition, keeps a
 sorted list of the worst entries, merges the eight lists into one chip-wide
 list for firmware over APB, and streams the tables to DMA over a 64-bit
 AXI4-Stream. It is eight identical hardened partitions (`bet_part`, eight
-128x64 SRAM banks each) under one top (`bet_top`), built on ASAP7 for an
-800 MHz core clock.
+128x64 SRAM banks each) under one top (`bet_top`), closed on ASAP7 for an
+800 MHz core clock, then re-closed by ECO on a kit update that bans the
+smallest-drive SLVT cells and the AOI and OAI gates of more than four inputs
+and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7.
 
-![The routed top: eight partitions in two rows around the spine](runs/bet_top_route.png)
+![The ECO top: eight partitions in two rows around the spine](runs/bet_top_eco.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given under
+Each level is given as frozen (installed kit) and ECO (updated kit). Figures
+come from the runs named in the last column, on the commit given under
 Status. The SRAM has a typical timing view only and no layout, so figures on
 its paths, its power and the drop are estimates.
 
-| Target | Limit | Partition | Top | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS (28 checks, 6 not applicable) | PASS (29 checks, 5 not applicable) | `signoff run` whole, each level |
-| Clock | 800 MHz (1,250 ps) at SS 0.63 V 100 C, 5% OCV | setup +88.9 ps, hold +6.4 ps | setup +53.2 ps, hold +5.9 ps (partitions by their views); flat setup +10.0 ps, hold +6.5 ps | sign-off slack; flat timing script |
-| Throughput in a burst | 1.0 report a cycle per partition | 1.022 | 1.022 | bench `+test=workload` |
-| Report-to-write latency | at most 7 cycles | 6 (asserted) | | bench, every run |
-| Clock insertion, flat | at most 595 ps | 192 ps inside | 559.4 ps slow, 423.2 typical, 352.7 fast | flat timing script |
-| Clock skew, flat | within 100 ps | 18.9 ps inside | 38.3 ps slow, 23.3 typical, 24.8 fast | flat timing script |
-| SLVT share | at most 25% per level | 0.2% | 0% | SLVT check |
-| Utilization at floorplan | 54% | 53.9% | | utilization check |
-| Channels between partitions | at most 10 um | | 6.48 um | channel check |
-| Static IR drop | 2.5% per rail, shared 0.7% and 1.8% | 0.286% VDD, 0.395% VSS | 1.242% VDD, 1.638% VSS; sums 1.528% and 2.032% | sign-off ir; IR split check |
-| Mutants caught | 85%, control 70% | 86.7%, 85% | 96.7%, 80% | sign-off mutants |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | sign-off coverage |
-| Cells as placed | 24,000 and 14,000 planned | 27,204 | 35,069 | runs table |
-| Router DRC | none | 0 | 0 | sign-off routing |
+| Target | Limit | Partition frozen | Partition ECO | Top frozen | Top ECO | Run |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | `signoff run`, whole, `--record` |
+| Setup, SS 0.63 V 100 C, 5% OCV | 1,250 ps period | +88.9 ps | +25.7 ps | +53.2 ps | +31.6 ps | sign-off slack (top: partitions by their views) |
+| Hold, FF | 0 | +6.4 ps | +6.2 ps | +5.9 ps | +6.9 ps | sign-off slack |
+| Flat setup, slow / hold, fast | 0 | | | +48.7 / +5.6 ps | +25.3 / +6.2 ps | flat timing script (`bet_top-flat`, `eco-flat`) |
+| Clock insertion, flat, slow / typical / fast | at most 595 ps | | | 566.9 / 430.4 / 359.1 ps | 576.1 / 438.4 / 365.0 ps | flat timing script |
+| Clock skew, flat, slow / typical / fast | within 100 ps | | | 36.6 / 22.6 / 24.8 ps | 36.2 / 23.3 / 25.4 ps | flat timing script |
+| Banned instances | none in the ECO | 21 | 0 | 1 | 0 | banned-cell count |
+| Changed cells besides replaced ones | at most 5% | | 9 of 28,447 (0.03%) | | 0 of 43,033 | change count |
+| Macros, outlines, pins | as frozen | | equal | | equal | frozen-layout check; sign-off frozen |
+| Die area | partition at most 12,141 um2, top 116,596 um2 | 12,140 um2 | 12,140 um2 | 116,596 um2 | 116,596 um2 | sign-off goals |
+| Throughput in a burst | 1.0 report a cycle per partition | 1.022 | 1.022 | 1.022 | 1.022 | bench `+test=workload` |
+| SLVT share | at most 25% per level | 0.2% | 0.1% | 0% | 0% | SLVT check |
+| Utilization at floorplan | 54% | 53.9% | as frozen | | | utilization check |
+| Channels between partitions | at most 10 um | | | 6.48 um | 6.48 um | channel check |
+| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.286 / 0.395% | 0.287 / 0.396% | 1.242 / 1.638%; sums 1.528 / 2.032% | 1.244 / 1.639%; sums 1.530 / 2.036% | sign-off ir; IR split check |
+| Mutants caught, own bench | 85%, control 70% | 86.7%, 85% | 86.7%, 85% | 96.7%, 80% | 96.7%, 80% | sign-off mutants |
+| Coverage, lines / branches | 90% | 100 / 100% | 100 / 100% | 100 / 99.7% | 100 / 99.7% | sign-off coverage |
+| Scan shift | all 19 chains | | | 0 bits wrong | 0 bits wrong | scan shift script |
+| Four-state reset | no control output unknown | | | none | none | four-state reset check |
+| Router DRC | none | 0 | 0 | 0 | 0 | sign-off routing |
 
 ## Status
 
-The figures above come from commit 9949c6b and the runs recorded in `runs/`
-(run record "Both levels signed off, whole runs").
+**Release 1.0.** The figures above come from commit 496b144 and the
+recorded runs in `runs/` (`runs/signoff.csv`; run records "Both levels signed
+off, whole runs", "Kit-update ECO of both levels", "Flat timing against the
+top's sign-off, and under the kit update").
 
-**The design is signed off.** `make signoff` from a clean checkout of commit
-9949c6b rebuilt both levels to GDS, gave SIGNOFF PASS for `bet_part` (28
-checks passed, 6 not applicable) and for `bet_top` (29 passed, 5 not
-applicable), and every own check passed, in 40 minutes on 15 cores. Its
-figures equal the recorded ones, and its DEFs are identical to those of the
-recorded runs. The `lock` check is not applicable in such a checkout, which
-has no copy of the locked limits beside it; it passes in the recorded runs.
+The release run is `make signoff` from a clean clone of the release commit,
+with `build/` empty: it rebuilds both frozen levels and both ECO levels, runs
+the sign-off command on all four configurations and every own check.
 
 Closed:
-- RTL freeze is declared at commit ada5af6 (RTL unchanged since the tracker
-  restructuring), with the outlines: partition 90.288 x 134.460 um, top
-  388.692 x 299.970 um. Later RTL changes need a reason from a report, a
-  review or a failing test.
-- All RTL is in at full size, with `TRACKER_DEPTH` set to 64 (the nearest
-  accepted depth to the planned size; the specification's planned sizes are
-  corrected).
-- The testbench passes all ten runs in the Verilator build and prints
-  `FIGURE partition_burst_rate 1.022`.
-- Scan shift passes through all 19 chains, and the four-state reset check
-  from all X passes on the RTL and on the final netlists of both levels.
-- `make handoff` collects each level's GDS, LEF, Liberty per corner,
-  netlist, SPEF and constraints.
+- Both frozen levels and both ECO levels give SIGNOFF PASS in whole runs
+  recorded with `--record`, and every own check passes on the frozen and the
+  ECO layouts.
+- The ECO replaced all 22 banned instances (21 SLVT cells of smallest drive
+  in the partition by their LVT twins, the top's AOI221 by an AO22 and a
+  NOR2), resized 9 partition cells for setup, and kept macros, outlines,
+  partition places and pins exactly.
+- The flat timing script counts port budgets from the top's registers and
+  extracts as sign-off does; its former +10.0 ps against sign-off's +53.2 ps
+  is explained in its run record.
+- `make handoff` writes the frozen and the ECO sets (GDS, netlists, SPEF,
+  SDC by mode, the partition's LEF and Liberty per corner, the top's own
+  views), with checksums that a second run repeats, GDS included; `make
+  handoff-check` reads each partition abstract back into a top-level timing
+  run and agrees with the flat timing within 15 ps.
+- RTL freeze is declared at commit ada5af6, with the outlines: partition
+  90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- The kit update is built by script (`make kit-update`: 139 banned cells,
-  scaled capacitances), and the frozen layouts hold 21 banned instances in
-  each partition and one at the top (`make banned-cells`). The ECO at both
-  levels has not started.
-- Surviving mutants: four in the partition (idle SRAM read enables held at
-  1, an empty list slot's match, a grant in the same cycle as the list
-  request, which the top never sends) and one of 30 plus four of 20 control
-  ones at the top. They are described in the run record.
-- The top's DRC deck checks a sample of windows (234 of 1,170 in the
-  recorded run).
+- Surviving mutants: three in the partition that change no port in any use
+  (idle SRAM read enables held at 1, an empty list slot's match) and one
+  control mutant of the same kind; at the top one of 30 and four of 20
+  control ones. The partition bench that kills the list-grant mutant counts
+  for the mutants check but not at a release.
+- The top's DRC deck checks a sample of windows, and the partition's too
+  (36 of 140 windows).
+- The partition's timing views are written from the layout tool's
+  extraction, which reads up to 10.5 ps off sign-off's at a crossing; the
+  read-back check allows 15 ps.
+- The shift mode is not timed flat.
 - The bench's bound on the gap between dump beats holds only while reports
   do not all address one bank, and no test runs such a burst during a dump.
-- The partition power (58.75 mW each, 51.5 mW of it the SRAMs' Liberty
+- The partition power (58.8 mW each, 51.5 mW of it the SRAMs' Liberty
   energies and the 2 mW per SRAM of the limits) is far above the plan's
   SRAM-only premise, and the SRAM has no layout, so the drop is an estimate.
-- The tracker restructuring rests on co-simulation at depths 16, 32 and 64,
-  a k-induction proof at depth 16 only, the bench, and the equivalence proofs
-  of the netlists against the RTL.
 
 ## Building
 
@@ -95,16 +104,17 @@ what the tests import and calls it.
 |---|---|
 | `make synth floorplan place cts route final views` | the partition's stages, each saving its database under `build/bet_part` |
 | `make bet_top-place` and the other `bet_top-*` targets | the top's stages under `build/bet_top` |
-| `make part-checks` | the project's own checks of the partition (SLVT share, utilization, hold buffers at the SRAM inputs, SRAM clock slew) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
-| `make handoff` | the hand-off views of both levels under `build/handoff` |
-| `make kit-update`, `make banned-cells` | the updated kit under `build/kit_update`, and the count of its banned cells in both levels' layouts |
+| `make kit-update` | the updated kit under `build/kit_update` |
+| `make eco` | the ECO of both levels on their frozen routed databases, under `build/bet_part_eco` and `build/bet_top_eco` |
+| `make own-checks`, `make eco-checks` | the project's own checks of the frozen and the ECO layouts |
+| `make signoff` | every level from a clean checkout to GDS, ECOs included, the sign-off command on all four configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make handoff`, `make handoff-check` | the frozen and ECO hand-off sets under `build/handoff`, and their read-back |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
-not contain: `signoff run signoff/bet_part.toml`, then
-`signoff run signoff/bet_top.toml`. Only SIGNOFF PASS is signed off. Open
-items stand in `signoff/pending` with their figures.
+not contain: `signoff run signoff/NAME.toml` for `bet_part`, `bet_top`,
+`bet_part_eco` and `bet_top_eco`, in that order. Only SIGNOFF PASS is signed
+off. Open items stand in `signoff/pending` with their figures; it is empty.
 
 The synthesis, layout, simulation and equivalence tools, their versions and
 the step each runs are listed in `tools/README.rst`; nothing outside `tools/`
@@ -114,8 +124,8 @@ names them.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | structure, pipeline, sizes, budgets, floorplan, clocking and power |
+| `doc/specification.rst` | structure, pipeline, sizes, budgets, floorplan, clocking, power and the kit update |
 | `doc/interface.rst` | ports, formats, registers, resets and the outcome where requests meet |
 | `doc/design_review.rst` | the review findings, their fixes and the tests or runs that cover them |
-| `doc/integration.rst` | placement, clocks, resets, port timing, power and scan for chip integration |
+| `doc/integration.rst` | placement, clocks, resets, port timing, power, scan and the hand-off sets for chip integration |
 | `runs/` | the runs table, a record of each run that decided something, and layout pictures |
