@@ -134,5 +134,11 @@ change counts above, SLVT 0.1% and 0%, 1,543 hold buffers at the bank
 inputs, bank clock slew 23.7 ps typical, channels 6.48 um, scan shift
 through all 19 chains and the four-state reset check.
 
+``make handoff`` wrote both sets twice with equal checksum lists. For the
+second, the ECO partition's views and both ECO levels' extracted parasitics
+were deleted, so that make wrote the partition's views again and, from them,
+the top's ECO route, final stage, views and parasitics; every file of both
+sets, GDS included, had the same checksum as before.
+
 Not checked: the shift mode flat; the ECO's effect on power beyond what
 sign-off's power check reports.

@@ -324,6 +324,11 @@ same script times both ECO levels with the updated kit and the scaled rules
      - 365.0
      - 25.4
 
+The changed script was seen failing on a bad input: with every capacitance
+of the ECO top's parasitics raised twentyfold it read slow setup -8,729.4 ps,
+hold -337.2 ps and insertion 2,960.6 ps, and ended with
+``flat: FAIL at the slow corner``.
+
 Under the updated kit the flat insertion keeps 18.9 ps to the 595 ps limit at
 the slow corner, so the trunk buffers were not resized. The partition's
 views are still written from the layout tool's extraction, which reads them
