@@ -644,7 +644,8 @@ Snapshot and table streams
 
 ``wp_req`` copies the live list into the snapshot and discards the rest of an
 earlier snapshot stream and its grants. The stream then has exactly
-``TRACKER_DEPTH`` beats, largest first, empty slots last with score 0, and
+``TRACKER_DEPTH`` beats, largest first, empty slots last with index 0 and
+score 0, and
 ``wp_last`` on the final beat. The partition sends one beat for each
 ``wp_ready`` pulse, two to four cycles after it.
 

@@ -58,6 +58,41 @@ Survivors that no port shows
   cycles without a write, but the write enable is set only in write cycles,
   so the macro never writes them.
 
+Survivors at the top
+--------------------
+
+The top's run leaves one of 30 mutants and four of 20 control mutants. Each
+was simulated beside the unmutated RTL through all ten bench runs, with every
+top output compared at each ``clk`` and ``apb_pclk`` edge (about 1.18 million
+samples a mutant), and internal probes showed each mutant active. No top
+output differed.
+
+* ``flight_halve`` held at 0 in a tracker's ``dropped`` term (mutant 20).
+  A listed score of 1 that a sweep halves then keeps its index and reads as
+  (index, 0) instead of an empty slot (0, 0). Scores, order and every
+  compare stay the same, and the top's merge writes every slot of score 0
+  as all zero, so only the partition's snapshot stream changes. The
+  partition bench now loads scores of 1, sweeps and reads the list, and
+  fails this mutant with both seeds (``list beat 0 is an empty slot with
+  index 947``).
+* A tracker's list index reset inverted (control mutant 106). Every slot
+  holds index 1023 with score 0 until an insertion replaces it, which again
+  shows only in the partition's snapshot stream; the partition bench catches
+  it.
+* ``granted[6]`` of the dump inverted in the cycle that ``running`` falls
+  (control mutant 99). ``granted`` is read only while ``running`` is high,
+  and the next dump loads it with 0. A k-induction proof (smtbmc with z3) of
+  the RTL against the mutant from one shared start state shows every output
+  and every other register equal, and ``granted`` equal while ``running`` is
+  high; the same proof fails at step 1 when the restart value is changed to
+  one that shows.
+* A bank's read enable and background write condition held at 1 (control
+  mutants 95 and 102), of the classes given above.
+
+The evidence for 20 and 106 at the top is the simulation, not a proof: an
+induction on the tracker against either mutant had not ended after about 15
+minutes with z3, Yices or ABC's pdr, and was stopped.
+
 Not checked: the tie order in the list (which of two equal scores stays
 ahead) is not checked by the partition bench, only the scores and the set of
 indices; copies are requested only after a quiet gap; and the partition's

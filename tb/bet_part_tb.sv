@@ -582,6 +582,11 @@ module bet_part_tb;
     list_stream(1'b1, TRACKER_DEPTH, 0, 1'b0, -1, 1'b0);
     list_stream(1'b0, TRACKER_DEPTH + 3, 2, 1'b0, -1, 1'b0);
 
+    // scores of 1 that a sweep halves to 0 leave empty slots
+    load(40, ENTRIES, 1, 100);
+    sweep(1'b0, 1'b0);
+    list_stream(1'b1, TRACKER_DEPTH, 0, 1'b0, -1, 1'b0);
+
     // more entries than slots, then a copy that the live list must not change
     load(600, 256, 4000, 70);
     list_stream(1'b1, TRACKER_DEPTH + 2, 0, 1'b1, -1, 1'b0);
