@@ -166,6 +166,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Kit-update ECO of both levels
+   * - 13
+     - f1606a9
+     - all four levels
+     - make signoff, clean clone
+     - as rows 7, 8, 10, 11
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - Release 1.0 run
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

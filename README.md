@@ -50,9 +50,15 @@ recorded runs in `runs/` (`runs/signoff.csv`; run records "Both levels signed
 off, whole runs", "Kit-update ECO of both levels", "Flat timing against the
 top's sign-off, and under the kit update").
 
-The release run is `make signoff` from a clean clone of the release commit,
-with `build/` empty: it rebuilds both frozen levels and both ECO levels, runs
-the sign-off command on all four configurations and every own check.
+**The frozen design and its ECO are signed off.** The release run, `make
+signoff` in a fresh clone of the release commit f1606a9 with `build/` empty,
+rebuilt both frozen levels and both ECO levels to GDS and gave SIGNOFF PASS
+for `bet_part` (28 checks), `bet_top` (29), `bet_part_eco` (29) and
+`bet_top_eco` (30), with every own check passing, in 88 minutes on 15 cores
+(run record "Release 1.0 run"). Its figures and DEFs equal the recorded
+ones, and its hand-off sets have the same checksums. The `lock` check is not
+applicable in such a clone, which has no copy of the locked limits beside
+it; it passes in the recorded runs.
 
 Closed:
 - Both frozen levels and both ECO levels give SIGNOFF PASS in whole runs
