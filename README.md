@@ -80,11 +80,14 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- Surviving mutants: three in the partition that change no port in any use
-  (idle SRAM read enables held at 1, an empty list slot's match) and one
-  control mutant of the same kind; at the top one of 30 and four of 20
-  control ones. The partition bench that kills the list-grant mutant counts
-  for the mutants check but not at a release.
+- Surviving mutants: three of 30 in the partition (idle SRAM read enables
+  held at 1, an empty list slot's match) and one of 20 control ones, none of
+  which changes a partition port in any use; at the top one of 30 and four of
+  20 control ones, none of which changes a top output in a side-by-side
+  simulation of the whole bench (run record "Partition mutants"). The
+  partition bench that kills the list-grant mutant counts for the mutants
+  check but not at a release, where the top's bench alone gives 86.7% and
+  85%.
 - The top's DRC deck checks a sample of windows, and the partition's too
   (36 of 140 windows).
 - The partition's timing views are written from the layout tool's
