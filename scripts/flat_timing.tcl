@@ -1,4 +1,9 @@
 set corner $::env(FLAT_CORNER)
+set mode func
+if {[info exists ::env(FLAT_MODE)]} {
+  set mode $::env(FLAT_MODE)
+}
+set label [expr {$mode eq "func" ? "" : "$mode mode, "}]
 set insertion_limit 595
 set skew_limit 100
 
@@ -46,7 +51,7 @@ foreach partition $partitions {
 }
 read_spef $::env(FLAT_TOP_SPEF)
 
-# functional constraints after the tree
+# constraints of the mode after the tree
 # the port budgets count from the top's registers, as when the partitions are
 # timed by their views; the mean over the partitions' registers as well lies
 # some 14 ps earlier at the slow corner, and its nearest register sits on
@@ -76,7 +81,7 @@ proc port_reference {clock} {
   return [list -clock $clock -reference_pin [get_pins $nearest]]
 }
 set ::clock_tree_built 1
-read_sdc constraints/bet_top.func.sdc
+read_sdc constraints/bet_top.$mode.sdc
 set_propagated_clock [all_clocks]
 # the register file has a typical view only, so its arcs carry twice the
 # derate, as in the partition's own constraints
@@ -119,15 +124,15 @@ dict for {name pin} $sinks {
 set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 
-puts [format "flat: %s corner, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-  $corner [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $setup_tns] \
+puts [format "flat: %s%s corner, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $label $corner [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $setup_tns] \
   [sta::time_sta_ui $hold_slack] [sta::time_sta_ui $hold_tns]]
 puts [format "flat: %d clock pins of clk, %d of them at register files" [dict size $sinks] $file_pins]
 puts [format "flat: latest %.1f ps at %s" {*}$latest]
 puts [format "flat: earliest %.1f ps at %s" {*}$earliest]
 puts [format "flat: insertion %.1f ps (limit %d), skew %.1f ps (limit %d)" $insertion $insertion_limit $skew $skew_limit]
 if {$setup_slack < 0 || $hold_slack < 0 || $insertion > $insertion_limit || $skew > $skew_limit} {
-  puts "flat: FAIL at the $corner corner"
+  puts "flat: FAIL at the $label$corner corner"
   exit 1
 }
-puts "flat: PASS at the $corner corner"
+puts "flat: PASS at the $label$corner corner"
