@@ -95,11 +95,15 @@ $(BET_TOP_FLAT)/bet_top.spef: $(BET_TOP_DB) scripts/level_parasitics.tcl scripts
 
 # $(call flat_timing,folder,logs,kit)
 flat_timing = failed=0; \
-  for corner in slow typical fast; do \
-    $(BET_TOP_ENV) $(3) FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(1)/bet_part.v FLAT_PART_SPEF=$(1)/bet_part.spef \
-      FLAT_TOP_NETLIST=$(1)/bet_top.v FLAT_TOP_SPEF=$(1)/bet_top.spef \
-      $(BET_TOP_LAYOUT) scripts/flat_timing.tcl > $(2)/flat_$$corner.log 2>&1 || failed=1; \
-    grep '^flat' $(2)/flat_$$corner.log || failed=1; \
+  for mode in func shift; do \
+    for corner in slow typical fast; do \
+      log=$(2)/flat_$$corner.log; \
+      if [ $$mode = shift ]; then log=$(2)/flat_shift_$$corner.log; fi; \
+      $(BET_TOP_ENV) $(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(1)/bet_part.v FLAT_PART_SPEF=$(1)/bet_part.spef \
+        FLAT_TOP_NETLIST=$(1)/bet_top.v FLAT_TOP_SPEF=$(1)/bet_top.spef \
+        $(BET_TOP_LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+      grep '^flat' $$log || failed=1; \
+    done; \
   done; \
   exit $$failed
 
