@@ -140,5 +140,9 @@ were deleted, so that make wrote the partition's views again and, from them,
 the top's ECO route, final stage, views and parasitics; every file of both
 sets, GDS included, had the same checksum as before.
 
-Not checked: the shift mode flat; the ECO's effect on power beyond what
+In the shift mode the flat run of the ECO levels reads slow setup +143.0 ps
+and fast hold +6.2 ps (frozen +162.9 ps and +5.6 ps), run after the release
+run with the flat script of commit d01aaa4.
+
+Not checked: the ECO's effect on power beyond what
 sign-off's power check reports.

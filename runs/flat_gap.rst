@@ -337,7 +337,9 @@ up to 10.5 ps off sign-off's parasitics at a crossing; this was not changed.
 Not checked
 -----------
 
-The shift mode was not timed flat. The analysis runs read sign-off's figures
+The analysis above covers the functional mode; the script has since timed
+the shift mode too (frozen slow setup +162.9 ps and fast hold +5.6 ps, ECO
++143.0 ps and +6.2 ps). The analysis runs read sign-off's figures
 from its last reports of the frozen levels. The kit-update rows of the table
 before the change are for the frozen layouts and show what the ECO had to
 recover. The partitions' internal paths were compared with the partition's

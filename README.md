@@ -26,6 +26,7 @@ its paths, its power and the drop are estimates.
 | Setup, SS 0.63 V 100 C, 5% OCV | 1,250 ps period | +88.9 ps | +25.7 ps | +53.2 ps | +31.6 ps | sign-off slack (top: partitions by their views) |
 | Hold, FF | 0 | +6.4 ps | +6.2 ps | +5.9 ps | +6.9 ps | sign-off slack |
 | Flat setup, slow / hold, fast | 0 | | | +48.7 / +5.6 ps | +25.3 / +6.2 ps | flat timing script (`bet_top-flat`, `eco-flat`) |
+| Flat, shift mode, setup slow / hold fast | 0 | | | +162.9 / +5.6 ps | +143.0 / +6.2 ps | flat timing script, after the release run |
 | Clock insertion, flat, slow / typical / fast | at most 595 ps | | | 566.9 / 430.4 / 359.1 ps | 576.1 / 438.4 / 365.0 ps | flat timing script |
 | Clock skew, flat, slow / typical / fast | within 100 ps | | | 36.6 / 22.6 / 24.8 ps | 36.2 / 23.3 / 25.4 ps | flat timing script |
 | Banned instances | none in the ECO | 21 | 0 | 1 | 0 | banned-cell count |
@@ -93,7 +94,6 @@ Open and known weaknesses:
 - The partition's timing views are written from the layout tool's
   extraction, which reads up to 10.5 ps off sign-off's at a crossing; the
   read-back check allows 15 ps.
-- The shift mode is not timed flat.
 - The bench's bound on the gap between dump beats holds only while reports
   do not all address one bank, and no test runs such a burst during a dump.
 - The partition power (58.8 mW each, 51.5 mW of it the SRAMs' Liberty
