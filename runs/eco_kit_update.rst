@@ -134,6 +134,11 @@ change counts above, SLVT 0.1% and 0%, 1,543 hold buffers at the bank
 inputs, bank clock slew 23.7 ps typical, channels 6.48 um, scan shift
 through all 19 chains and the four-state reset check.
 
+The ECO top's DRC deck ran on two more draws of 234 of its 1,170 windows
+(``--only drc --seed 11`` and ``--seed 12``), after the release run; both
+passed with no marker beyond the stock classes. How far the draws overlap
+was not measured.
+
 ``make handoff`` wrote both sets twice with equal checksum lists. For the
 second, the ECO partition's views and both ECO levels' extracted parasitics
 were deleted, so that make wrote the partition's views again and, from them,

@@ -89,8 +89,10 @@ Open and known weaknesses:
   partition bench that kills the list-grant mutant counts for the mutants
   check but not at a release, where the top's bench alone gives 86.7% and
   85%.
-- The top's DRC deck checks a sample of windows, and the partition's too
-  (36 of 140 windows).
+- The DRC deck checks a sample of windows: 234 of the top's 1,170 in each
+  run and 36 of the partition's 140. Two more draws on the ECO top (seeds 11
+  and 12, 234 windows each) found nothing beyond the stock classes either;
+  how far the three draws overlap was not measured.
 - The partition's timing views are written from the layout tool's
   extraction, which reads up to 10.5 ps off sign-off's at a crossing; the
   read-back check allows 15 ps.
