@@ -80,7 +80,9 @@ streamed before the stream script wrote its dates as zero; its geometry was
 shown equal by XOR. ``make handoff`` in the clone wrote both sets with the
 same 48 checksums as in the working build. No difference was found.
 
-Commits after f1606a9 change only documents, run records and the partition
-bench (one directed step that loads scores of 1, sweeps and reads the list);
-that bench was run with both seeds and with the mutants check afterwards,
-not in this run. CI was run on the landing commit, not in this run.
+Commits after f1606a9 change documents, run records, the partition bench
+(one directed step that loads scores of 1, sweeps and reads the list) and
+the flat timing script, which now times the shift mode as well. The bench
+was run with both seeds and with the mutants check afterwards (27 of 30 and
+19 of 20), and the flat script on both sets of layouts; neither was part of
+this run. CI was run on the landing commit, not in this run.
