@@ -205,6 +205,32 @@ module bet_update (
   end
 
   // saturating report update
+`ifdef BET_PREFIX_ADD
+  logic [19:0] corrected_total;
+  logic [15:0] iterations_total;
+
+  // prefix adders for the faster grade, saturating on their group carry
+  bet_sat_add #(.WIDTH(20), .ADDEND_WIDTH(14)) u_corrected_add (
+    .total  (current[REPORT][19:0]),
+    .addend (add_corrected),
+    .result (corrected_total)
+  );
+
+  bet_sat_add #(.WIDTH(16), .ADDEND_WIDTH(8)) u_iterations_add (
+    .total  (current[REPORT][51:36]),
+    .addend (add_iterations),
+    .result (iterations_total)
+  );
+
+  always_comb begin
+    report_result[63] = epoch;
+    report_result[62:60] = 3'd0;
+    report_result[59:52] = (current[REPORT][59:52] == 8'hff) ? 8'hff : current[REPORT][59:52] + 8'd1;
+    report_result[51:36] = iterations_total;
+    report_result[35:20] = (add_syndrome > current[REPORT][35:20]) ? add_syndrome : current[REPORT][35:20];
+    report_result[19:0] = corrected_total;
+  end
+`else
   always_comb begin
     corrected_sum = {1'b0, current[REPORT][19:0]} + {7'd0, add_corrected};
     iterations_sum = {1'b0, current[REPORT][51:36]} + {9'd0, add_iterations};
@@ -216,6 +242,7 @@ module bet_update (
     report_result[35:20] = (add_syndrome > current[REPORT][35:20]) ? add_syndrome : current[REPORT][35:20];
     report_result[19:0] = corrected_sum[20] ? 20'hfffff : corrected_sum[19:0];
   end
+`endif
 
   // bank write requests, taken into the bank registers at the end of cycle 4
   assign report_write_bank = add_valid[REPORT] ? (8'd1 << add_index[REPORT][2:0]) : 8'd0;
