@@ -11,10 +11,15 @@ shift 5
 rm -rf "$work"
 mkdir -p "$work/in"
 libs=$(tclsh <<< "source flow/$design/setup.tcl; puts [concat \$slow_libs \$macro_libs]")
+libs=$(realpath $libs)
 tap=$(tclsh <<< "source flow/$design/setup.tcl; puts \$tapcell_master")
 lib_flags=$(printf -- '--lib %s ' $libs)
 
-gatesyn ref --top "$design" $lib_flags --remove-port scan_out -I "$include" \
+defines=()
+for name in ${RTL_DEFINES:-}; do
+  defines+=(-D "$name")
+done
+gatesyn ref --top "$design" $lib_flags --remove-port scan_out -I "$include" "${defines[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
 tools/remove_ports.py "$netlist" "$work/in/net.v" scan_out
 cp -r "$stages" "$work/in/stages"
