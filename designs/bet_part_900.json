@@ -84,6 +84,6 @@
     "documents": []
   },
   "defines": {
-    "BET_PREFIX_ADD": "1"
+    "BET_GRADE_900": "1"
   }
 }

@@ -30,6 +30,22 @@ module bet_dist (
       wire [2:0]  count_next = count_after_pop + {2'b00, push};
 
       // occupancy, ready and announcement
+`ifdef BET_GRADE_900
+      // both counts are formed ahead of the valid pin, which only selects one
+      wire [2:0]  count_pushed = count_after_pop + 3'd1;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          count <= 3'd0;
+          ready <= 1'b0;
+          announce <= 1'b0;
+        end else begin
+          count <= push ? count_pushed : count_after_pop;
+          ready <= part_sts_ready[channel / 2] & (push ? (count_pushed < 3'd4) : (count_after_pop < 3'd4));
+          announce <= push;
+        end
+      end
+`else
       always @(posedge clk) begin
         if (!rst_n) begin
           count <= 3'd0;
@@ -41,8 +57,34 @@ module bet_dist (
           announce <= push;
         end
       end
+`endif
 
       // collapsing queue, oldest report in entry0
+`ifdef BET_GRADE_900
+      // the first free entry takes the report pins whether they are valid or
+      // not, so the valid pin steers only the count; an entry past the count
+      // holds nothing that is read
+      always @(posedge clk) begin
+        if (count_after_pop == 3'd0) begin
+          entry0 <= report;
+        end else if (pop) begin
+          entry0 <= entry1;
+        end
+        if (count_after_pop == 3'd1) begin
+          entry1 <= report;
+        end else if (pop) begin
+          entry1 <= entry2;
+        end
+        if (count_after_pop == 3'd2) begin
+          entry2 <= report;
+        end else if (pop) begin
+          entry2 <= entry3;
+        end
+        if (count_after_pop == 3'd3) begin
+          entry3 <= report;
+        end
+      end
+`else
       always @(posedge clk) begin
         if (push && count_after_pop == 3'd0) begin
           entry0 <= report;
@@ -63,6 +105,7 @@ module bet_dist (
           entry3 <= report;
         end
       end
+`endif
 
       // the synchronizer passes the reset pin on two edges late, so gate the
       // ready with the pin itself to refuse transfers as soon as it falls

@@ -36,10 +36,18 @@ module bet_merge (
   reg  [COUNT_BITS-1:0] written;
 
   reg                   winner_valid;
+`ifdef BET_GRADE_900
+  reg  [7:0]            winner;
+  wire [2:0]            winner_part;
+  wire [9:0]            winner_index;
+  wire [19:0]           winner_score;
+  wire                  winner_last;
+`else
   reg  [2:0]            winner_part;
   reg  [9:0]            winner_index;
   reg  [19:0]           winner_score;
   reg                   winner_last;
+`endif
 
   wire [7:0]            head_valid;
   wire [7:0]            head_last;
@@ -130,7 +138,11 @@ module bet_merge (
       assign head_data[30*part +: 30] = entry0[29:0];
       assign exhausted[part] = done_stream;
       assign drained[part] = outstanding == 3'd0;
+`ifdef BET_GRADE_900
+      assign pop[part] = winner_valid & winner[part];
+`else
       assign pop[part] = winner_valid & (winner_part == part);
+`endif
     end
   endgenerate
 
@@ -163,6 +175,20 @@ module bet_merge (
     end
   endgenerate
 
+`ifdef BET_GRADE_900
+  integer part_index;
+
+  always @* begin
+    best_data = 30'd0;
+    best_part = 3'd0;
+    best_last = 1'b0;
+    for (part_index = 0; part_index < 8; part_index = part_index + 1) begin
+      best_data = best_data | (head_data[30*part_index +: 30] & {30{winner[part_index]}});
+      best_part = best_part | (part_index[2:0] & {3{winner[part_index]}});
+      best_last = best_last | (head_last[part_index] & winner[part_index]);
+    end
+  end
+`else
   integer part_index;
 
   always @* begin
@@ -175,6 +201,7 @@ module bet_merge (
       best_last = best_last | (head_last[part_index] & best[part_index]);
     end
   end
+`endif
 
   // merge sequence, one entry every two cycles
   always @(posedge clk) begin
@@ -214,6 +241,22 @@ module bet_merge (
     end
   end
 
+`ifdef BET_GRADE_900
+  // only the one-hot pick is registered, and the winner is selected in the
+  // next cycle, while winner_valid is high; the heads cannot change before
+  // then, since every stream that is not exhausted holds a head at a pick and
+  // nothing pops until winner_valid
+  always @(posedge clk) begin
+    if (pick) begin
+      winner <= best;
+    end
+  end
+
+  assign winner_part = best_part;
+  assign winner_index = best_data[29:20];
+  assign winner_score = best_data[19:0];
+  assign winner_last = best_last;
+`else
   always @(posedge clk) begin
     if (pick) begin
       winner_part <= best_part;
@@ -222,6 +265,7 @@ module bet_merge (
       winner_last <= best_last;
     end
   end
+`endif
 
   // merged list
   // staging shifts one entry in per merge step and is copied whole into the

@@ -205,7 +205,7 @@ module bet_update (
   end
 
   // saturating report update
-`ifdef BET_PREFIX_ADD
+`ifdef BET_GRADE_900
   logic [19:0] corrected_total;
   logic [15:0] iterations_total;
 

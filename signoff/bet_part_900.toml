@@ -16,7 +16,7 @@ gds = "build/bet_part_900/6_final.gds"
 top = "bet_part_tb"
 files = ["tb/bet_part_tb.sv"]
 inc = ["rtl"]
-defines = { BET_PREFIX_ADD = "1" }
+defines = { BET_GRADE_900 = "1" }
 plusargs = ["+seed=1", "+seed=2"]
 
 # the updated kit's Liberty, with the banned cells marked dont-use, and its

@@ -3,15 +3,26 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/bench
+grade=()
+# the faster grade's RTL: ./tb/run.sh 900
+if [ $# -gt 0 ]; then
+  build=build/bench_$1
+  grade=(+define+BET_GRADE_$1=1 rtl/bet_sat_add.sv)
+fi
 mkdir -p "$build"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --top-module bet_tb -f tb/bench.f --Mdir "$build/obj" -j 3 -O3 \
+  --top-module bet_tb "${grade[@]}" -f tb/bench.f --Mdir "$build/obj" -j 3 -O3 \
   > "$build/build.log" 2>&1
 if [ ! -x "$build/obj/Vbet_tb" ]; then
   grep -m 20 -e '%Error' -e 'error:' "$build/build.log"
   echo "0 passed, 1 failed"
   exit 1
+fi
+
+period=1.25
+if [ $# -gt 0 ]; then
+  period=$(awk "BEGIN { printf \"%.3f\", 1000 / $1 }")
 fi
 
 # a run passes on a last line of BENCH PASS, with no failure printed before it
@@ -24,7 +35,7 @@ while read -r line; do
   log="$build/run$number.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vbet_tb" $line +period_ns=1.25 > "$log" 2>&1
+  "$build/obj/Vbet_tb" $line +period_ns=$period > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   last=$(grep -v -e '^- ' -e '^ *$' "$log" | tail -1)
