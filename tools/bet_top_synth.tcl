@@ -11,7 +11,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # the partition is hardened on its own, so only its ports are read here
-read_rtl -top $design -blackbox $partition -include $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach name $::env(RTL_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $design -blackbox $partition -include $::env(RTL_INCLUDE) {*}$defines {*}$::env(RTL_FILES)
 link_design $design
 read_sdc -read_dir /opt/signoff -read_dir constraints $flow_sdc
 
