@@ -65,11 +65,17 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[18]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[18]}]
 
+# bounds of one core period
+# a mode of the faster grade sets its own period before this file
+if {![info exists bound_period]} {
+  set bound_period 1250
+}
+
 # apb crossing
 # request, acknowledge and core-ready pass two-flop synchronizers, and the held registers are read only behind them
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $bound_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # the same bound for the acknowledge, the core-ready flag and the read data on the way back
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $bound_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
@@ -77,16 +83,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # resets
 # rst_n is asynchronous and enters its reset synchronizer, so it is bounded instead of budgeted
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $bound_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n follows no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
 # rst_n also holds rpt_ready and dump_tvalid low at once; the bounds cover their budgets outside as well
-set_max_delay 1810 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rpt_ready[*]}]
+set_max_delay [expr {$bound_period + 560}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rpt_ready[*]}]
 # the same for dump_tvalid, whose budget outside is 500 ps
-set_max_delay 1750 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports dump_tvalid]
+set_max_delay [expr {$bound_period + 500}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports dump_tvalid]
 # apb_presetn is asynchronous and enters its reset synchronizer, so it is bounded instead of budgeted
-set_max_delay 1250 -ignore_clock_latency -from [get_ports apb_presetn]
+set_max_delay $bound_period -ignore_clock_latency -from [get_ports apb_presetn]
 # apb_presetn follows no clock, so it has no hold check
 set_false_path -hold -from [get_ports apb_presetn]
 # apb_presetn also clears apb_pready and apb_pslverr at once; the bound covers their 5000 ps outside as well
-set_max_delay 6250 -ignore_clock_latency -from [get_ports apb_presetn] -to [get_ports {apb_pready apb_pslverr}]
+set_max_delay [expr {$bound_period + 5000}] -ignore_clock_latency -from [get_ports apb_presetn] -to [get_ports {apb_pready apb_pslverr}]

@@ -1,0 +1,9 @@
+create_clock -name clk -period 1111 [get_ports clk]
+
+# functional mode, so every scan flop takes its functional input
+set_case_analysis 0 [get_ports scan_en]
+# functional mode, so the clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+
+# no driving cell here, since the timing model would count it into every arc
+source [file join [file dirname [info script]] bet_part.common.sdc]
