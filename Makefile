@@ -15,9 +15,10 @@ RTL_DIR ?= rtl
 PART_RTL := $(addprefix $(RTL_DIR)/,bet_clock_gate.sv bet_sync.sv bet_reset_sync.sv \
   bet_sram_128x64.sv bet_bank.sv bet_ingress.sv bet_update.sv bet_aging.sv \
   bet_tracker.sv bet_dump_rd.sv bet_part.sv)
+PART_RTL += $(PART_GRADE_RTL)
 PART_HEADERS := $(RTL_DIR)/bet_params.vh
 PART_SETUP := flow/$(PART)/setup.tcl
-PART_SDC := $(wildcard constraints/$(PART).*.sdc)
+PART_SDC := $(wildcard constraints/$(PART).*.sdc) $(PART_GRADE_SDC)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 LOGS := $(PART_BUILD)/logs
 export BUILD_DIR := $(PART_BUILD)
@@ -69,7 +70,8 @@ $(PART_BUILD)/5_route.def: $(PART_BUILD)/5_route.odb ;
 $(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb ;
 
 # views for the top, one corner a session
-$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/6_final.odb flow/$(PART)/views.tcl constraints/$(PART).views.sdc constraints/$(PART).common.sdc
+$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/6_final.odb flow/$(PART)/views.tcl constraints/$(PART).views.sdc constraints/$(PART).common.sdc \
+  $(PART_VIEWS_SPEF)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(call place_and_route,flow/$(PART)/views.tcl,$(LOGS)/views.$*.log)
 
@@ -313,3 +315,36 @@ handoff-check:
 	  done; \
 	done; \
 	exit $$failed
+
+
+# speed grade at 900 MHz
+# a new implementation of both levels on the kit update, built by the same
+# rules into folders of their own; the grade's RTL takes the prefix adders by
+# a define, so the released sources and netlists stay as they are
+GRADE_PART := build/$(PART)_900
+GRADE_PART_VARS := GRADE=900 PART_BUILD=$(GRADE_PART) RTL_DEFINES=BET_GRADE_900=1 \
+  PART_GRADE_RTL=$(RTL_DIR)/bet_sat_add.sv PART_GRADE_SDC="$(wildcard constraints/$(PART)_900.*.sdc)" \
+  PART_VIEWS_SPEF=$(GRADE_PART)/6_final.signoff.spef
+.PHONY: grade grade-part grade-part-place grade-part-checks
+
+grade-part-place: $(KIT_UPDATE)/banned_cells.txt
+	$(MAKE) place equiv check-floorplan $(GRADE_PART_VARS)
+
+grade-part: $(KIT_UPDATE)/banned_cells.txt
+	$(MAKE) final views pictures $(GRADE_PART_VARS)
+
+# the partition's views are timed on the sign-off extraction of its layout
+$(GRADE_PART)/6_final.signoff.spef: $(GRADE_PART)/6_final.odb scripts/level_extract.tcl
+	GRADE=900 LEVEL_SETUP=$(PART_SETUP) LEVEL_DEF=$(GRADE_PART)/6_final.def LEVEL_OUT=$(basename $@) KIT_DIR=$(KIT_UPDATE) \
+	  openroad -no_splash -exit -threads 4 scripts/level_extract.tcl > $(GRADE_PART)/logs/signoff_spef.log 2>&1
+
+GRADE_TOP := build/bet_top_900
+GRADE_TOP_VARS := GRADE=900 RTL_DEFINES=BET_GRADE_900=1 BET_TOP_BUILD=$(GRADE_TOP) BET_PART_DB=$(GRADE_PART)/6_final.odb \
+  BET_PART_VIEWS=$(GRADE_PART)/views BET_TOP_SDC="$(wildcard constraints/bet_top*.sdc)"
+.PHONY: grade-top grade-top-place
+
+grade-top-place: grade-part
+	$(MAKE) bet_top-place $(GRADE_TOP_VARS)
+
+grade-top: grade-part
+	$(MAKE) bet_top-gds bet_top-pictures $(GRADE_TOP_VARS)

@@ -27,6 +27,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {ceil(sqrt($core_area / $height_per_width) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $height_per_width / $row_height) * $row_height}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \

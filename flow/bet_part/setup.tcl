@@ -122,3 +122,9 @@ set layer_map $platform_dir/KLayout/asap7.lyt
 # the kit has no layout for the register file, so it stays an empty cell
 set empty_cells {fakeregfile_.*}
 set views_sdc constraints/$design.views.sdc
+set views_spef $build_dir/6_final.spef
+
+# speed grade
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$design/grade_$::env(GRADE).tcl
+}

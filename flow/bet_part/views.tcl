@@ -11,7 +11,7 @@ read_timing_views [concat [corner_libs $slow_libs $corner] $macro_libs]
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_constraints $views_sdc
-read_spef $build_dir/6_final.spef
+read_spef $views_spef
 
 set view_dir $build_dir/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/$design.$corner.lib

@@ -90,10 +90,24 @@ set north_top [expr {round(($north_row_y + $part_height) * $dbu)}]
 set west_right [expr {round($west_edge * $dbu)}]
 set die_right [expr {round($die_width * $dbu)}]
 set die_top [expr {round($die_height * $dbu)}]
-foreach box [list [list 0 0 $west_right $south_top] [list 0 $north_bottom $west_right $north_top] \
+set west_pocket_top $south_top
+if {[info exists strip_ports]} {
+  set west_pocket_top [expr {round($part_height / 2 * $dbu)}]
+}
+foreach box [list [list 0 0 $west_right $west_pocket_top] [list 0 $north_bottom $west_right $north_top] \
                  [list 0 $north_top $die_right $die_top]] {
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setSoft
+}
+
+# west strip registers
+# the registers on the dump port take the strip beside its pins, from half
+# the south partition's height to the north row, so that their wires to the
+# pins stay short
+if {[info exists strip_ports]} {
+  set strip_registers [port_registers $strip_ports]
+  fence_insts strip [list 0 [expr {$part_height / 2}] $west_edge $north_row_y] $strip_registers
+  puts "strip: [llength $strip_registers] registers fenced beside the pins"
 }
 
 # power grid

@@ -48,6 +48,9 @@ foreach chain [concat $core_chains $apb_chains] {
 
 # timing-driven placement and electrical repair
 buffer_ports -buffer_cell $port_buffer
+if {[info exists strip_ports]} {
+  puts "strip: [fence_port_buffers strip $strip_ports] port buffers fenced"
+}
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -139,3 +139,8 @@ set partition_gds build/$partition/6_final.gds
 set supply_volts 0.7
 set sram_mw 2.0
 set partition_srams 8
+
+# speed grade
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$design/grade_$::env(GRADE).tcl
+}

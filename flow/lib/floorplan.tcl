@@ -151,3 +151,54 @@ proc centre_pins_between_tracks {inst layer} {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $shift}] $y
 }
+
+# registers that ports reach with no register between, inputs forward and
+# outputs back
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        dict set insts [$inst getName] $inst
+      }
+    }
+  }
+  dict values $insts
+}
+
+proc fence_insts {name box insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+
+# buffers on the ports of a fence's registers join it
+proc fence_port_buffers {name patterns} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[lsearch -exact [lmap pattern $patterns {string match $pattern $port}] 1] < 0} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      $group addInst [$iterm getInst]
+      incr count
+    }
+  }
+  return $count
+}

@@ -1,0 +1,34 @@
+set build_dir build/${design}_900
+
+# updated kit
+# the grade is built on the kit update from synthesis on, with its banned
+# cells barred everywhere
+set kit_dir build/kit_update
+set slow_libs [lmap lib $slow_libs {file join $kit_dir lib NLDM [file tail $lib]}]
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set rc_script $kit_dir/setRC.tcl
+set rcx_rules $kit_dir/rcx_patterns.rules
+set channel [open $kit_dir/banned_cells.txt]
+set banned [regexp -all -inline {\S+} [read $channel]]
+close $channel
+set dont_use [concat $dont_use $banned]
+
+# partition views
+# the grade's partition, by the views written from its routed layout
+set view_dir build/${partition}_900/views
+set macro_lefs [list $view_dir/$partition.lef]
+set macro_libs [list $view_dir/$partition.slow.lib]
+set macro_typical_libs [list $view_dir/$partition.typical.lib]
+set macro_fast_libs [list $view_dir/$partition.fast.lib]
+set partition_gds build/${partition}_900/6_final.gds
+
+# constraints
+set flow_sdc constraints/${design}_900.flow.sdc
+
+# floorplan
+# the registers that drive the dump pins and those that take dump_tready stay
+# in the west strip beside the pins, with their port buffers
+set strip_ports {dump_tvalid dump_tready dump_tdata* dump_tlast}
+
+# power grid analysis
+set sram_mw 2.25
