@@ -81,7 +81,11 @@ proc port_reference {clock} {
   return [list -clock $clock -reference_pin [get_pins $nearest]]
 }
 set ::clock_tree_built 1
-read_sdc constraints/bet_top.$mode.sdc
+set mode_sdc constraints/bet_top.$mode.sdc
+if {$mode eq "func"} {
+  set mode_sdc $func_sdc
+}
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 # the register file has a typical view only, so its arcs carry twice the
 # derate, as in the partition's own constraints

@@ -14,6 +14,7 @@ set synth_dont_use [concat $synth_dont_use $banned]
 
 # constraints
 set flow_sdc constraints/${design}_900.flow.sdc
+set func_sdc constraints/${design}_900.func.sdc
 set views_sdc constraints/${design}_900.views.sdc
 
 # floorplan

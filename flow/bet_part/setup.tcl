@@ -41,6 +41,7 @@ set synth_dont_use [concat $dont_use SDF*]
 
 # constraints
 set flow_sdc constraints/$design.flow.sdc
+set func_sdc constraints/$design.func.sdc
 set reset_port rst_n
 
 # floorplan

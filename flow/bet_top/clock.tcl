@@ -106,6 +106,10 @@ set inside_slow [view_tree_latency [lindex $macro_libs 0] $pin_slew]
 set inside_fast [view_tree_latency [lindex $macro_fast_libs 0] $pin_slew]
 set target_slow [expr {$pin_slow + $inside_slow}]
 set target_fast [expr {$pin_fast + $inside_fast}]
+if {$leaf_advance > 0} {
+  set target_fast [expr {$target_fast - $leaf_advance * $target_fast / $target_slow}]
+  set target_slow [expr {$target_slow - $leaf_advance}]
+}
 
 # a view written from a placement without a tree gives the pin the load of
 # every register inside and no latency behind it, so the leaves are aimed at

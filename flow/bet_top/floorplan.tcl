@@ -119,13 +119,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}]
-# the rails alternate halfway along each pitch; M9 has a pair of straps of
-# each rail under every bump column
+# the rails alternate halfway along each pitch; M9 has straps of each rail
+# under every bump column
 add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing [expr {$m8_strap_pitch / 2 - $upper_strap_width}] \
   -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
-foreach side {-1 1} {
+foreach bump_offset $m9_bump_offsets {
   add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing [expr {$m9_strap_pitch / 2 - $upper_strap_width}] \
-    -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4 + $side * $m9_pair_gap / 2}]
+    -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4 + $bump_offset}]
 }
 add_pdn_connect -grid top -layers {M1 M2}
 # the top has no M5 or M6 straps, so the rails climb straight to M7

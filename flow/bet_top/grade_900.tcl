@@ -24,6 +24,7 @@ set partition_gds build/${partition}_900/6_final.gds
 
 # constraints
 set flow_sdc constraints/${design}_900.flow.sdc
+set func_sdc constraints/${design}_900.func.sdc
 
 # floorplan
 # the registers that drive the dump pins and those that take dump_tready stay
@@ -32,3 +33,18 @@ set strip_ports {dump_tvalid dump_tready dump_tdata* dump_tlast}
 
 # power grid analysis
 set sram_mw 2.25
+
+# power grid
+# three M9 straps of each rail under every bump, for the drop of the faster
+# register files; the grid generator leaves out straps 1 um apart
+set m9_bump_offsets {-6.0 0.0 6.0}
+
+# timing repair
+# the global routes read some 10 ps better than the extracted wires on the
+# long chain-end and report paths across the die
+set setup_repair {-setup_margin 20}
+
+# clock tree
+# the top's latest leaves stood 36 ps after the partitions' mean and 18 ps
+# short of the insertion cap, so they are aimed earlier
+set leaf_advance 15

@@ -6,7 +6,7 @@ foreach lib [concat [string map {_SS_ _TT_} $slow_libs] $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(PARTITION_DB)
-read_sdc constraints/bet_part.func.sdc
+read_sdc $func_sdc
 source $rc_script
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ foreach lib [concat [string map {_SS_ _TT_} $slow_libs] $macro_typical_libs] {
   read_liberty $lib
 }
 read_db $::env(POWER_DB)
-read_constraints constraints/bet_top.func.sdc
+read_constraints $func_sdc
 source $rc_script
 # the platform gives M8 and M9 no resistance, so they take the extraction
 # rules' values

@@ -30,7 +30,7 @@ report_net_routing -violators
 # repair on the global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

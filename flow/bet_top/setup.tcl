@@ -51,6 +51,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 
 # constraints
 set flow_sdc constraints/$design.flow.sdc
+set func_sdc constraints/$design.func.sdc
 
 # floorplan
 # columns step on a multiple of the M3, M5 and M7 pitches, so every
@@ -87,6 +88,8 @@ set bump_size 16.0
 set bump_pitch 40.0
 set m9_strap_pitch $bump_pitch
 set m9_pair_gap 8.0
+# offsets of each rail's M9 straps from the centre of its bump column
+set m9_bump_offsets [list [expr {-$m9_pair_gap / 2}] [expr {$m9_pair_gap / 2}]]
 set v6_cut_pitch 0.08
 set v8_cut_pitch 0.114
 
@@ -117,7 +120,10 @@ set leaf_tolerance 4
 # and partition pin to its registers while its views carry no tree
 set pin_latency_budget 350
 set partition_latency_plan 200
+# leaves aimed this much ahead of the partitions' registers, at the slow corner
+set leaf_advance 0
 set hold_margin 5
+set setup_repair {}
 
 # final stage
 # plain fillers of each threshold flavour, since the implant follows the cells
