@@ -324,7 +324,7 @@ handoff-check:
 GRADE_PART := build/$(PART)_900
 GRADE_PART_VARS := GRADE=900 PART_BUILD=$(GRADE_PART) RTL_DEFINES=BET_GRADE_900=1 \
   PART_GRADE_RTL=$(RTL_DIR)/bet_sat_add.sv PART_GRADE_SDC="$(wildcard constraints/$(PART)_900.*.sdc)" \
-  PART_VIEWS_SPEF=$(GRADE_PART)/6_final.signoff.spef
+  PART_VIEWS_SPEF=$(GRADE_PART)/6_final.signoff.spef FLOW_LIB="$(FLOW_LIB) flow/$(PART)/grade_900.tcl"
 .PHONY: grade grade-part grade-part-place grade-part-checks
 
 grade-part-place: $(KIT_UPDATE)/banned_cells.txt
@@ -340,7 +340,8 @@ $(GRADE_PART)/6_final.signoff.spef: $(GRADE_PART)/6_final.odb scripts/level_extr
 
 GRADE_TOP := build/bet_top_900
 GRADE_TOP_VARS := GRADE=900 RTL_DEFINES=BET_GRADE_900=1 BET_TOP_BUILD=$(GRADE_TOP) BET_PART_DB=$(GRADE_PART)/6_final.odb \
-  BET_PART_VIEWS=$(GRADE_PART)/views BET_TOP_SDC="$(wildcard constraints/bet_top*.sdc)"
+  BET_PART_VIEWS=$(GRADE_PART)/views BET_TOP_SDC="$(wildcard constraints/bet_top*.sdc)" \
+  BET_TOP_SETUP="flow/bet_top/setup.tcl flow/bet_top/grade_900.tcl $(wildcard flow/lib/*.tcl)"
 .PHONY: grade-top grade-top-place
 
 grade-top-place: grade-part
@@ -348,3 +349,71 @@ grade-top-place: grade-part
 
 grade-top: grade-part
 	$(MAKE) bet_top-gds bet_top-pictures $(GRADE_TOP_VARS)
+
+# the grade's feed points: the same bumps, with the grade's straps under them
+GRADE_POWER_SOURCES := signoff/bet_top_900.power.toml
+.PHONY: grade-power-sources check-grade-power-sources grade-top-power
+
+grade-power-sources: $(GRADE_PART)/2_floorplan.def
+	GRADE=900 python3 scripts/power_sources.py --partition-def $< --output $(GRADE_POWER_SOURCES)
+
+check-grade-power-sources: $(GRADE_PART)/2_floorplan.def
+	mkdir -p $(dir $(POWER_SOURCES_FRESH))
+	GRADE=900 python3 scripts/power_sources.py --partition-def $< --output $(dir $(POWER_SOURCES_FRESH))/bet_top_900.power.toml
+	diff -u $(GRADE_POWER_SOURCES) $(dir $(POWER_SOURCES_FRESH))/bet_top_900.power.toml || \
+	  { echo "$(GRADE_POWER_SOURCES) is stale: run make grade-power-sources"; exit 1; }
+
+# early grid analysis of the grade's placed top
+grade-top-power:
+	$(MAKE) bet_top-power $(GRADE_TOP_VARS) BET_TOP_POWER_DB=$(GRADE_TOP)/3_place.odb
+
+# the specification's targets that sign-off does not measure, on the grade's
+# layouts: starting utilization, SLVT, banned cells, the bank pins' hold
+# buffers and clock slew, channels, the drop's split, the dump registers in
+# the west strip, the top's pins, outline and partitions as released, flat
+# timing, scan shift and the four-state reset
+GRADE_FLAT := $(GRADE_TOP)/levels
+GRADE_LOGS := $(GRADE_TOP)/logs
+.PHONY: grade-checks grade-part-checks grade-top-checks grade-flat grade-scan reset-x-grade
+
+grade-checks: grade-part-checks grade-top-checks grade-flat grade-scan reset-x-grade
+
+grade-part-checks: $(GRADE_PART)/2_floorplan.def $(GRADE_PART)/6_final.def $(ECO_KIT)
+	GRADE=900 scripts/check_utilization.py --setup $(PART_SETUP) --def $(GRADE_PART)/2_floorplan.def
+	GRADE=900 scripts/check_slvt.py --setup $(PART_SETUP) --def $(GRADE_PART)/6_final.def
+	python3 scripts/count_banned.py $(ECO_KIT) $(GRADE_PART)/6_final.def
+	GRADE=900 scripts/count_bank_hold_buffers.py --setup $(PART_SETUP) --def $(GRADE_PART)/6_final.def
+	for mode in func shift; do \
+	  log=$(GRADE_PART)/logs/bank_clock_slew.$$mode.log; \
+	  GRADE=900 BUILD_DIR=$(GRADE_PART) KIT_DIR=$(KIT_UPDATE) MODE=$$mode sta -no_splash -exit scripts/check_bank_clock_slew.tcl > $$log 2>&1 || \
+	    { grep '^bank clock slew\|rror' $$log; exit 1; }; \
+	  grep '^bank clock slew' $$log; \
+	done
+
+grade-top-checks: $(GRADE_TOP)/6_final.def $(ECO_KIT)
+	GRADE=900 scripts/check_slvt.py --setup flow/bet_top/setup.tcl --def $(GRADE_TOP)/6_final.def
+	python3 scripts/count_banned.py $(ECO_KIT) $(GRADE_TOP)/6_final.def
+	GRADE=900 scripts/check_channels.py --setup flow/bet_top/setup.tcl --def $(GRADE_TOP)/6_final.def
+	GRADE=900 scripts/check_strip.py --setup flow/bet_top/setup.tcl --def $(GRADE_TOP)/6_final.def
+	python3 scripts/check_frozen_layout.py build/bet_top/6_final.def $(GRADE_TOP)/6_final.def
+	scripts/check_ir_split.py build/signoff/$(PART)_900/report.json build/signoff/bet_top_900/report.json
+
+$(GRADE_FLAT)/bet_part.spef: $(GRADE_PART)/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_part/setup.tcl,$<,$(GRADE_FLAT)/bet_part,$(GRADE_LOGS)/flat_bet_part.log,GRADE=900 KIT_DIR=$(KIT_UPDATE))
+
+$(GRADE_FLAT)/bet_top.spef: $(GRADE_TOP)/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_top/setup.tcl,$<,$(GRADE_FLAT)/bet_top,$(GRADE_LOGS)/flat_bet_top.log,GRADE=900 KIT_DIR=$(KIT_UPDATE))
+
+$(GRADE_FLAT)/bet_part.v: $(GRADE_FLAT)/bet_part.spef ;
+$(GRADE_FLAT)/bet_top.v: $(GRADE_FLAT)/bet_top.spef ;
+
+grade-flat: $(GRADE_FLAT)/bet_part.spef $(GRADE_FLAT)/bet_top.spef scripts/flat_timing.tcl
+	$(call flat_timing,$(GRADE_FLAT),$(GRADE_LOGS),GRADE=900 FLAT_KIT_DIR=$(KIT_UPDATE))
+
+grade-scan: $(GRADE_FLAT)/bet_top.v $(GRADE_FLAT)/bet_part.v tools/bet_top_scan.sh scripts/bet_top_scan_tb.sv sim/fakeregfile_128x64.v
+	FLOW_HOME=$(FLOW_HOME) tools/bet_top_scan.sh $(GRADE_FLAT)/bet_top.v $(GRADE_FLAT)/bet_part.v $(GRADE_TOP)/scan \
+	  > $(GRADE_LOGS)/scan.log 2>&1
+	grep -E '^chain|^SCAN' $(GRADE_LOGS)/scan.log
+
+reset-x-grade: $(GRADE_TOP)/6_final.v $(GRADE_PART)/6_final.v
+	RESET_X_BUILD=build/reset_x_grade tools/reset_x.sh $^
