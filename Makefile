@@ -122,20 +122,22 @@ layouts:
 	$(MAKE) final views pictures
 	$(MAKE) bet_top-gds bet_top-pictures
 	$(MAKE) eco
+	$(MAKE) grade-top
 
 # an open item ends the command's run with exit 0, so each level's verdict is
 # read from its last line, and only SIGNOFF PASS counts
 signoff: layouts
 	mkdir -p build/logs
 	failed=""; \
-	for level in $(PART) bet_top $(PART)_eco bet_top_eco; do \
+	for level in $(PART) bet_top $(PART)_eco bet_top_eco $(PART)_900 bet_top_900; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/logs/signoff.$$level.log || true; \
 	  tail -1 build/logs/signoff.$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) -k own-checks 2>&1 | tee build/logs/own-checks.log || failed="$$failed own-checks"; \
 	$(MAKE) -k eco-checks 2>&1 | tee build/logs/eco-checks.log || failed="$$failed eco-checks"; \
+	$(MAKE) -k grade-checks 2>&1 | tee build/logs/grade-checks.log || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: all four levels and the own checks pass"
+	echo "make signoff: all six levels and the own checks pass"
 
 # the specification's targets that sign-off does not measure
 own-checks: part-checks top-checks bet_top-flat bet_top-scan reset-x-final
@@ -325,10 +327,16 @@ GRADE_PART := build/$(PART)_900
 GRADE_PART_VARS := GRADE=900 PART_BUILD=$(GRADE_PART) RTL_DEFINES=BET_GRADE_900=1 \
   PART_GRADE_RTL=$(RTL_DIR)/bet_sat_add.sv PART_GRADE_SDC="$(wildcard constraints/$(PART)_900.*.sdc)" \
   PART_VIEWS_SPEF=$(GRADE_PART)/6_final.signoff.spef FLOW_LIB="$(FLOW_LIB) flow/$(PART)/grade_900.tcl"
-.PHONY: grade grade-part grade-part-place grade-part-checks
+.PHONY: grade grade-part grade-part-place grade-part-checks grade-early
 
 grade-part-place: $(KIT_UPDATE)/banned_cells.txt
 	$(MAKE) place equiv check-floorplan $(GRADE_PART_VARS)
+
+# the grade partition's constraints and taps, placed
+grade-early: grade-part-place
+	signoff run signoff/$(PART)_900.toml --early $(GRADE_PART)/3_place.def --out build/signoff/$(PART)_900.early 2>&1 | \
+	  tee $(GRADE_PART)/logs/early.log
+	grep -q '^SIGNOFF PARTIAL' $(GRADE_PART)/logs/early.log
 
 grade-part: $(KIT_UPDATE)/banned_cells.txt
 	$(MAKE) final views pictures $(GRADE_PART_VARS)

@@ -1,12 +1,14 @@
 # the continuous-integration run: model, testbench, sign-off's function checks
 # with mutants, the partition's flow through placement with its checks, and
-# the early runs of both levels
+# the early runs of both levels; the 900 MHz grade adds its bench, sign-off's
+# bench checks, its partition's placement with its checks and early run, and
+# its feed points
 CI_OUT := build/ci
 CI_JOBS ?= 14
 
 .PHONY: ci model-test bench-test reset-x bench-signoff mutants early-top
 
-ci: model-test bench-test reset-x bench-signoff mutants ci-flow early-top
+ci: model-test bench-test reset-x bench-signoff mutants ci-flow early-top ci-grade
 
 model-test:
 	python3 -m pytest -q model
@@ -14,6 +16,7 @@ model-test:
 
 bench-test:
 	tb/run.sh
+	tb/run.sh 900
 
 # four-state run from all X: no control output may be unknown after reset
 reset-x:
@@ -22,6 +25,8 @@ reset-x:
 bench-signoff:
 	signoff run signoff/bet_top.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_top.bench
 	signoff run signoff/bet_part.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_part.bench
+	signoff run signoff/bet_top_900.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_top_900.bench
+	signoff run signoff/bet_part_900.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_part_900.bench
 
 mutants:
 	signoff run signoff/bet_top.toml -j $(CI_JOBS) --only coverage,mutants --out $(CI_OUT)/bet_top.mutants
@@ -33,3 +38,5 @@ mutants:
 early-top: ci-flow
 	$(MAKE) bet_top-place bet_top-views
 	signoff run signoff/bet_top.toml -j $(CI_JOBS) -D views=build/bet_top/abstract --early build/bet_top/3_place.def --out $(CI_OUT)/bet_top.early
+
+ci-grade: grade-early check-grade-power-sources
