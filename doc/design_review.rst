@@ -178,3 +178,172 @@ Second review
        is score 0 and reads as not valid in the merged list.
      - ``+test=aging`` and directed case ``merge_mix`` (channels 14 and 15
        idle since reset, the merge completes and partition 7 lists nothing).
+
+Speed grade at 900 MHz
+----------------------
+
+The grade's plan was read against its budgets and locked limits before it
+was fixed, and its architecture changes were read once more, before the RTL
+changed, by a reader given only the requirements and the plan. The first
+table holds the plan's findings, the second those of the later reading.
+Figures come from the grade's runs at 1,111 ps (run record "Speed grade at
+900 MHz").
+
+Plan findings
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - G1
+     - ``dump_tdata`` comes straight from its register, which stood in the
+       spine in release 1.0, about 640 ps from the pin against the grade's
+       573 ps.
+     - high
+     - Fixed. The registers on every dump pin and those that take
+       ``dump_tready`` (74 in all) are fenced in the west strip beside the
+       pins, with their port buffers.
+     - Slack of every dump port at the slow corner: placed with ideal clocks,
+       and at sign-off of the routed top (``dump_tdata`` +287.7 ps,
+       ``dump_tready`` +41.6 ps on the first routed grade top). The strip
+       check fails when one of the registers leaves the strip.
+   * - G2
+     - The forwarding loop's 13-full-adder ripple chain reads -113 ps at
+       1,111 ps, and neither the registered compares nor cell flavour can
+       help.
+     - medium
+     - Fixed. A Kogge-Stone saturating adder of allowed cells, saturating on
+       its group carry, for the corrected-bit and iteration sums.
+     - Placed partition at 1,111 ps before and after: bank write registers
+       +138.2 to +211.7 ps, write stage +202.6 to +312.1 ps. Same-entry runs
+       of the locked bench (``+test=hazard``, case ``forward_saturate``), and
+       the equivalence proof of the grade's netlist against its RTL.
+   * - G3
+     - A grade configuration that includes the base limits binds ``clk`` in
+       ``func`` to 1.25 ns.
+     - medium
+     - Fixed. Locked grade limits, included by the grade's configurations;
+       budgets that follow the period are written as shares of it.
+     - A copy of the partition's grade configuration that includes the base
+       limits fails the lock check (``--only lock``).
+   * - G4
+     - A register stage on the report crossing gives a lone channel 4 reports
+       in 5 cycles.
+     - medium
+     - Not taken. The crossing keeps its three-cycle loop; the slices'
+       valid pin was taken off the data path instead.
+     - ``+test=burst`` and the burst rate (1.022 reports a cycle) on the
+       grade's RTL.
+   * - G5
+     - At 2.25 mW per SRAM the top's VSS drop grows from 1.639% to about
+       1.84%, over its 1.8% share.
+     - low
+     - Fixed. Three M9 straps of each rail under every bump column in place
+       of two, on the same bumps.
+     - Sign-off ir at both grade levels and the drop's split.
+
+Findings of the grade's reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - Sign-off counts the launch register's insertion delay against the
+       573 ps of a dump output, which leaves about 23 ps after a 550 ps leaf.
+       ``rpt_ready`` has the same shape.
+     - high
+     - Wrong for this design. The port budgets count from the mean clock
+       arrival at the top's registers, so a launch register enters only with
+       its offset from that mean. The budgets of ``rpt_ready`` and
+       ``dump_tready`` are in the locked limits and the interface
+       specification.
+     - Sign-off slack of every dump and report port at the slow corner
+       (``rpt_ready`` +148.5 ps, ``dump_tdata`` +287.7 ps on the first routed
+       grade top).
+   * - 2
+     - Only the partition's limits count 2.25 mW per SRAM, so the top's drop
+       would leave out 16 mW.
+     - high
+     - Wrong for this design. The top's drop takes each partition's power
+       from the partition's own sign-off report, which counts the SRAMs at
+       2.25 mW.
+     - Sign-off ir at both grade levels and the drop's split.
+   * - 3
+     - A 14-bit prefix adder leaves the six upper bits of the 20-bit sum to a
+       ripple, and the loop also holds the syndrome maximum, the iteration
+       sum, the halving and the forward select.
+     - high
+     - The adder spans all 20 bits, and its carry out is the word's group
+       generate. The iteration sum takes the same adder at 16 bits. The other
+       operators are left to synthesis and timed.
+     - The partition's paths to the bank write registers and the write
+       stage, placed and signed off; the grade partition's worst path lies
+       in the tracker, not in the loop.
+   * - 4
+     - A longer latency that the grade allows would need forwarding cases that
+       the locked bench lacks, and a changed port latency would fail it.
+     - medium
+     - No latency seen at a port changes: reports are written six cycles
+       after the partition port, and the merge takes one entry every two
+       cycles. The locked bench applies unchanged.
+     - The project's bench on the grade's RTL, 10 of 10 runs, and sign-off's
+       bench and gate runs of both grade levels.
+   * - 5
+     - The plan's top table gives two-entry slices, the grade's section
+       four-entry ones, and a plain valid and ready could take a stage.
+     - medium
+     - The slices hold four reports behind a registered ready, as the
+       interface specification states. The grade adds no stage there.
+     - ``+test=burst`` and the burst rate of 1.022 reports a cycle.
+   * - 6
+     - Every path under 113 ps of slack at 1,250 ps fails at 1,111 ps, and
+       only two are named.
+     - medium
+     - The worst paths of both levels at 1,111 ps were read by group after
+       each placement and routing, and cured where they missed.
+     - Run record "Speed grade at 900 MHz".
+   * - 7
+     - Cells instantiated by name and hold repair could bring banned cells
+       back, and the frozen corners lack the scaled capacitance.
+     - medium
+     - The grade's configurations take the updated kit's Liberty and
+       extraction rules, and its banned cells are dont-use from synthesis on.
+     - No banned instance in either grade layout (banned-cell count).
+   * - 8
+     - A grade named ``bet_top_900`` in its netlist would break the chip's
+       instance, and grade edits to shared sources would change release 1.0.
+     - medium
+     - Module, macro, clock and port names are release 1.0's. The grade's
+       RTL differences sit behind the define ``BET_GRADE_900``, which only
+       the grade's configurations set. ``TRACKER_DEPTH`` stays 64.
+     - Both release 1.0 netlists synthesized byte-identical; the top's pins,
+       their order, the outline and the partitions compared with release
+       1.0's (sign-off frozen and the frozen-layout check).
+   * - 9
+     - With the outline fixed, growth at 1,111 ps raises the starting
+       utilization over 54%.
+     - medium
+     - The partition keeps release 1.0's outline. Its starting utilization
+       is 54.5%; the updated kit's dont-use cells add about 50 um2 and the
+       prefix adders about 21 um2 to the 4,041 um2 of release 1.0.
+     - Utilization check of the grade's floorplan.
+   * - 10
+     - ``AGE_INTERVAL`` counts core cycles, so a setting ages faster at
+       900 MHz, and chain-end budgets follow each mode's own period.
+     - low
+     - The interface specification states the interval's time at both
+       clocks. Chain-end budgets are 40% of each mode's own period.
+     - The sdc check of both grade levels.

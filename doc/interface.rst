@@ -398,6 +398,10 @@ or clear is running or waiting. Otherwise the first such request is held
 ``SWEEP_DROPPED``. The held request is sent when the running sweep or clear
 has finished in every partition.
 
+``AGE_INTERVAL`` counts ``clk`` cycles, so firmware sets it from the core
+clock: an interval of 2^24 cycles lasts 20.97 ms at 800 MHz and 18.64 ms in
+the 900 MHz grade.
+
 ``CLEAR`` empties the worst-page lists and zeroes every table. It waits for a
 running sweep to finish, and is sent before a held sweep. A ``CLEAR`` written
 while one is running or waiting is ignored. The merged list is not changed by

@@ -508,6 +508,95 @@ pins equal to the frozen layout's, at most 5% of the frozen standard cells
 changed besides the replacements, and the specification's targets again on
 the ECO layouts.
 
+Speed grade at 900 MHz
+----------------------
+
+The grade serves a 3,600 MT/s NAND interface, whose quarter rate is a 900 MHz
+core clock (1,111 ps). It is a new implementation of both levels on the
+updated kit, from synthesis on, and drops into the place of release 1.0: the
+same function, ports, modes, clock names, outlines, partition placements and
+top pins in the same order. The levels are ``bet_part_900`` and
+``bet_top_900``. Their RTL is release 1.0's with the define
+``BET_GRADE_900``, which takes the prefix adders of the update pipeline and
+the faster slice and merge logic below, and which only the grade's
+configurations set, so release 1.0 still synthesizes to its released
+netlists. ``make grade-part`` and ``make grade-top`` build the grade, with the
+grade's settings (``GRADE=900``), into ``build/bet_part_900`` and
+``build/bet_top_900``.
+
+Every 1.0 target holds as an absolute figure. Only the ``func`` period and the
+SRAM power change: each SRAM counts 2.25 mW, the 2 mW estimate scaled with
+the clock. Budgets that follow the period are shares of it: the partition's
+ports keep 60% of the period outside (666.6 ps) and the top's chain ends 40%
+(444.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at the slow corner, 1,111 ps
+     - Value
+   * - Period after the 38 ps setup uncertainty
+     - 1,073 ps
+   * - Report input pin to its slice register, setup included
+     - 513 ps
+   * - Dump register's clock to the dump pin
+     - 573 ps
+   * - ``dump_tready`` pin to its capture registers, setup included
+     - 573 ps
+   * - Chain-end input to the partition pin, setup included
+     - 629 ps
+   * - Partition pin to its edge register, setup included
+     - 406 ps
+
+The forwarding loop stays one cycle. From the add stage's registers it runs
+through the seven-way forward select, the epoch compare and the halving
+select, the saturating add, and on to the bank write registers and the write
+stage. The corrected-bit sum (20 bits, 14-bit addend) and the iteration sum
+(16 bits, 8-bit addend) are Kogge-Stone adders with five and four prefix
+levels. The carry out of the top bit is the whole word's group generate, and
+it forces the result to all ones, so the saturation adds no level after the
+sum. Written as generate, propagate and prefix terms, the adders keep their
+depth through synthesis and use no full adder. With the ripple adders the
+placed partition read +138.2 ps at the bank write registers at 1,111 ps, and
++211.7 ps with the prefix adders. Reports are still written six cycles after
+the partition port, and back-to-back updates of one entry still forward.
+
+The registers on the dump pins, and those that take ``dump_tready`` (the
+stream registers, the read pointer and the occupancy), are fenced in the west
+strip between half the south partition's height and the north row, beside
+the pins, together with their port buffers. A dump output is then the launch
+register's clock to output (about 100 ps), at most 20 um of wire (about
+10 ps) and its port buffer (about 45 ps), some 420 ps inside its 573 ps. The
+strip check holds every such register to the strip.
+
+The report slices write the first free entry from the report pins whether
+the pins are valid or not, since an entry past the count holds nothing that
+is read. ``rpt_valid`` then steers only the count and the ready, whose two
+outcomes are formed ahead of it, and the 48 data bits pass one multiplexer
+between the port buffers and the slice registers. The merge registers the
+one-hot result of its pairwise compares and selects the winner's entry in
+the next cycle, while ``winner_valid`` is high. The heads cannot change in
+that cycle, since every stream that is not exhausted holds a head at a pick
+and nothing pops before ``winner_valid``, so the merged list and its timing
+are as before.
+
+The top's leaves are aimed 15 ps ahead of the partitions' registers at the
+slow corner, which keeps the flat insertion under 595 ps with more margin
+than release 1.0's 19 ps under the scaled wire capacitance.
+
+With 2.25 mW per SRAM the partitions draw more current through the top's
+grid, whose VSS drop release 1.0 left at 1.64%. The feed points follow the
+chip's bumps, which stay, so the grid under them is made denser: each bump
+column has three M9 straps of its rail, at its centre and 6 um either side,
+in place of the pair 8 um apart. ``make grade-power-sources`` writes the feed
+points for them, on the same bumps.
+
+``make grade-checks`` repeats the specification's own targets on the grade's
+layouts: starting utilization, SLVT share, banned cells, the bank pins' hold
+buffers and clock slew, channels, the drop's split, the strip, the top's
+pins, outline and partitions against release 1.0's, flat timing in both modes
+at every corner, scan shift through all 19 chains, and the four-state reset.
+
 Verification
 ------------
 

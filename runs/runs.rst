@@ -178,6 +178,78 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Release 1.0 run
+   * - 14
+     - ef0889d
+     - partition grade, ripple and prefix adders
+     - placement at 1,111 ps
+     - +93.1 / +83.2
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 4,091 / 4,112 at floorplan
+     - Speed grade at 900 MHz
+   * - 15
+     - ef0889d
+     - partition grade
+     - routed, flow
+     - +56.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 29,730
+     - 
+     - Speed grade at 900 MHz
+   * - 16
+     - 8af55f7
+     - top grade
+     - placement at 1,111 ps, before and after the slice and merge logic
+     - -52.9 / +61.1
+     - -4,882 / 0
+     - +42.6
+     - 
+     - 
+     - 
+     - 
+     - Speed grade at 900 MHz
+   * - 17
+     - ef0889d
+     - top grade
+     - first route, sign-off timing
+     - +19.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 
+     - 
+     - Speed grade at 900 MHz
+   * - 18
+     - f757e4e
+     - both grade levels, flat
+     - second route, flat timing
+     - +64.0
+     - 0
+     - +7.8
+     - 
+     - 
+     - 
+     - 
+     - Speed grade at 900 MHz
+   * - 19
+     - 97a4a4a
+     - partition grade
+     - whole sign-off
+     - +71.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 29,730
+     - 4,553
+     - Speed grade at 900 MHz
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -12,6 +12,19 @@ bet_part,setup_slack_ns,0.088943
 bet_part,synth_cells,23476
 bet_part,timed_endpoints,24376
 bet_part,wire_length_um,212999
+bet_part_900,bench_partition_burst_rate,1.022
+bet_part_900,cell_area_um2,4553.3
+bet_part_900,core_area_um2,8589.84
+bet_part_900,die_area_um2,12140.1
+bet_part_900,excepted_endpoints,0
+bet_part_900,exceptions,4
+bet_part_900,hold_slack_ns,0.007853
+bet_part_900,period_ns,1.111
+bet_part_900,power_mw,66.0573
+bet_part_900,setup_slack_ns,0.071612
+bet_part_900,synth_cells,24906
+bet_part_900,timed_endpoints,24376
+bet_part_900,wire_length_um,217065
 bet_part_eco,bench_partition_burst_rate,1.022
 bet_part_eco,cell_area_um2,4511.01
 bet_part_eco,core_area_um2,8589.84
