@@ -283,15 +283,26 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2)/constraints; \
   cp $(4)/$(2).lef $(4)/$(2).slow.lib $(4)/$(2).typical.lib $(4)/$(2).fast.lib $(HANDOFF)/$(1)/$(2)/; \
   cp $$(ls constraints/$(2).*.sdc | grep -v '\.flow\.sdc$$') $(HANDOFF)/$(1)/$(2)/constraints/
 
+# the grade's sets take its own functional and view constraints
+# $(call handoff_grade_sdc,level)
+handoff_grade_sdc = rm -f $(HANDOFF)/grade/$(1)/constraints/*; \
+  cp constraints/$(1)_900.func.sdc constraints/$(1)_900.views.sdc constraints/$(1).shift.sdc \
+    constraints/$(1).common.sdc constraints/$(1).drive.sdc $(HANDOFF)/grade/$(1)/constraints/
+
 handoff: layouts
 	$(MAKE) bet_top-own-views $(TOP_ECO_VIEWS) build/bet_top/flat/bet_top.spef build/bet_top/flat/bet_part.spef \
 	  $(TOP_ECO)/flat/bet_top.spef $(TOP_ECO)/flat/bet_part.spef
+	$(MAKE) grade-top-views
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,$(PART),$(PART_BUILD),$(PART_VIEWS),build/bet_top/flat)
 	$(call handoff_level,frozen,bet_top,build/bet_top,build/bet_top/views,build/bet_top/flat)
 	$(call handoff_level,eco,$(PART),$(PART_ECO),$(PART_ECO)/views,$(TOP_ECO)/flat)
 	$(call handoff_level,eco,bet_top,$(TOP_ECO),$(TOP_ECO)/views,$(TOP_ECO)/flat)
-	for set in frozen eco; do \
+	$(call handoff_level,grade,$(PART),$(GRADE_PART),$(GRADE_PART)/views,$(GRADE_FLAT))
+	$(call handoff_level,grade,bet_top,$(GRADE_TOP),$(GRADE_TOP)/views,$(GRADE_FLAT))
+	$(call handoff_grade_sdc,$(PART))
+	$(call handoff_grade_sdc,bet_top)
+	for set in frozen eco grade; do \
 	  (cd $(HANDOFF)/$$set && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS); \
 	  cat $(HANDOFF)/$$set/SHA256SUMS; \
 	done
@@ -306,9 +317,10 @@ READBACK_MARGIN := 15
 
 handoff-check:
 	failed=0; \
-	for set in frozen eco; do \
+	for set in frozen eco grade; do \
 	  kit=""; logs=build/bet_top/logs; \
 	  if [ $$set = eco ]; then kit=KIT_DIR=$(KIT_UPDATE); logs=$(TOP_ECO)/logs; fi; \
+	  if [ $$set = grade ]; then kit="GRADE=900 KIT_DIR=$(KIT_UPDATE) READBACK_SDC=bet_top_900.func.sdc"; logs=$(GRADE_LOGS); fi; \
 	  for corner in slow typical fast; do \
 	    log=$(HANDOFF)/readback.$$set.$$corner.log; \
 	    env $$kit HANDOFF_SET=$(HANDOFF)/$$set READBACK_CORNER=$$corner READBACK_MARGIN=$(READBACK_MARGIN) \
@@ -425,3 +437,8 @@ grade-scan: $(GRADE_FLAT)/bet_top.v $(GRADE_FLAT)/bet_part.v tools/bet_top_scan.
 
 reset-x-grade: $(GRADE_TOP)/6_final.v $(GRADE_PART)/6_final.v
 	RESET_X_BUILD=build/reset_x_grade tools/reset_x.sh $^
+
+# the grade top's own views, from the sign-off extraction of its layout
+.PHONY: grade-top-views
+grade-top-views: $(GRADE_FLAT)/bet_top.spef
+	$(MAKE) bet_top-own-views $(GRADE_TOP_VARS)

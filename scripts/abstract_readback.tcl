@@ -27,7 +27,11 @@ read_verilog $handoff/bet_top/bet_top.v
 link_design bet_top
 read_spef $handoff/bet_top/bet_top.spef
 set ::clock_tree_built 1
-read_sdc $handoff/bet_top/constraints/bet_top.func.sdc
+set sdc bet_top.func.sdc
+if {[info exists ::env(READBACK_SDC)]} {
+  set sdc $::env(READBACK_SDC)
+}
+read_sdc $handoff/bet_top/constraints/$sdc
 set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -format full_clock_expanded -digits 1

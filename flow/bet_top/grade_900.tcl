@@ -25,6 +25,11 @@ set partition_gds build/${partition}_900/6_final.gds
 # constraints
 set flow_sdc constraints/${design}_900.flow.sdc
 set func_sdc constraints/${design}_900.func.sdc
+set views_sdc constraints/${design}_900.views.sdc
+
+# own views
+# from the sign-off extraction of the routed layout
+set views_spef $build_dir/levels/$design.spef
 
 # floorplan
 # the registers that drive the dump pins and those that take dump_tready stay

@@ -52,6 +52,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 # constraints
 set flow_sdc constraints/$design.flow.sdc
 set func_sdc constraints/$design.func.sdc
+set views_sdc constraints/$design.views.sdc
+set views_spef $build_dir/6_final.spef
 
 # floorplan
 # columns step on a multiple of the M3, M5 and M7 pitches, so every

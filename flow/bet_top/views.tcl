@@ -16,9 +16,9 @@ switch $corner {
 read_timing_views $libs
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_constraints constraints/$design.views.sdc
+read_constraints $views_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef $views_spef
 
 set view_dir $build_dir/views
 file mkdir $view_dir
