@@ -22,7 +22,8 @@ bench-test:
 reset-x:
 	tools/reset_x.sh
 
-bench-signoff:
+# the grade's corners are the updated kit's, which even its design check reads
+bench-signoff: kit-update
 	signoff run signoff/bet_top.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_top.bench
 	signoff run signoff/bet_part.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_part.bench
 	signoff run signoff/bet_top_900.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bet_top_900.bench
