@@ -53,3 +53,8 @@ set setup_repair {-setup_margin 20}
 # the top's latest leaves stood 36 ps after the partitions' mean and 18 ps
 # short of the insertion cap, so they are aimed earlier
 set leaf_advance 15
+
+# routing
+# the router ran an M1 wire along the A1 pin of _45448_ (AO21x1), and the
+# layout deck flagged the V0 under it (V0.M1.AUX.3 at 160.79 156.74)
+set reroute_nets {_21675_}

@@ -76,6 +76,23 @@ repair_hold_on_routes $hold_margin $rcx_rules
 # pass of the router clears
 detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
 puts "route: [route_markers $drc_report] markers"
+
+# nets whose wires broke a rule of the layout deck at sign-off are routed
+# again with no M1 wire, reaching their pins by vias from M2
+if {[llength $reroute_nets]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "reroute: no routed net $name"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7
+  puts "reroute: [llength $reroute_nets] nets, [route_markers $drc_report] markers"
+}
 check_routed_wires
 
 save_stage $build_dir/5_route

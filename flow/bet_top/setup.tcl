@@ -127,6 +127,10 @@ set leaf_advance 0
 set hold_margin 5
 set setup_repair {}
 
+# routing
+# nets to route again once the rest is routed, for a rule of the layout deck
+set reroute_nets {}
+
 # final stage
 # plain fillers of each threshold flavour, since the implant follows the cells
 # and decap cells placed after routing can break spacing to wires
