@@ -442,3 +442,13 @@ reset-x-grade: $(GRADE_TOP)/6_final.v $(GRADE_PART)/6_final.v
 .PHONY: grade-top-views
 grade-top-views: $(GRADE_FLAT)/bet_top.spef
 	$(MAKE) bet_top-own-views $(GRADE_TOP_VARS)
+
+# the worst paths by group on the grade's placed layouts, and the dump port's
+# slack on the placed top
+.PHONY: grade-paths
+grade-paths:
+	GRADE=900 LEVEL_SETUP=$(PART_SETUP) LEVEL_DB=$(GRADE_PART)/3_place.odb $(BET_TOP_LAYOUT) scripts/report_paths.tcl \
+	  > $(GRADE_PART)/logs/paths.log 2>&1
+	grep '^paths' $(GRADE_PART)/logs/paths.log
+	GRADE=900 LEVEL_DB=$(GRADE_TOP)/3_place.odb $(BET_TOP_LAYOUT) scripts/report_ports.tcl > $(GRADE_LOGS)/ports.log 2>&1
+	grep '^ports' $(GRADE_LOGS)/ports.log

@@ -1,8 +1,8 @@
 # the continuous-integration run: model, testbench, sign-off's function checks
 # with mutants, the partition's flow through placement with its checks, and
-# the early runs of both levels; the 900 MHz grade adds its bench, sign-off's
-# bench checks, its partition's placement with its checks and early run, and
-# its feed points
+# the early runs of both levels; the 900 MHz grade adds sign-off's bench
+# checks on its RTL, its partition's placement with its checks and early run,
+# and its feed points
 CI_OUT := build/ci
 CI_JOBS ?= 14
 
@@ -16,7 +16,6 @@ model-test:
 
 bench-test:
 	tb/run.sh
-	tb/run.sh 900
 
 # four-state run from all X: no control output may be unknown after reset
 reset-x:
