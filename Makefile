@@ -415,7 +415,8 @@ grade-top-checks: $(GRADE_TOP)/6_final.def $(ECO_KIT)
 	python3 scripts/count_banned.py $(ECO_KIT) $(GRADE_TOP)/6_final.def
 	GRADE=900 scripts/check_channels.py --setup flow/bet_top/setup.tcl --def $(GRADE_TOP)/6_final.def
 	GRADE=900 scripts/check_strip.py --setup flow/bet_top/setup.tcl --def $(GRADE_TOP)/6_final.def
-	python3 scripts/check_frozen_layout.py build/bet_top/6_final.def $(GRADE_TOP)/6_final.def
+	# the supply pins are the M9 straps, which the grade's grid moved
+	python3 scripts/check_frozen_layout.py --signal-pins build/bet_top/6_final.def $(GRADE_TOP)/6_final.def
 	scripts/check_ir_split.py build/signoff/$(PART)_900/report.json build/signoff/bet_top_900/report.json
 
 $(GRADE_FLAT)/bet_part.spef: $(GRADE_PART)/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl

@@ -88,16 +88,17 @@ inverted outputs only.
 Hand-off views
 --------------
 
-The block is delivered twice. The frozen set is the design as signed off on
-the installed kit. The ECO set is the same design re-closed on the updated
+The 800 MHz block is delivered twice, and its 900 MHz grade once more (see
+below). The frozen set is the design as signed off on the installed kit. The
+ECO set is the same design re-closed on the updated
 kit, whose rules ban the smallest-drive SLVT cells and the AOI and OAI gates
 of more than four inputs, and raise wire capacitance by 10% on M1 to M4 and
 6% on M5 to M7. A chip built with the updated kit takes the ECO set. The
 frozen set serves a chip that stays on the installed kit.
 
 ``make handoff`` builds every level and writes each set under
-``build/handoff/frozen`` and ``build/handoff/eco``, one folder a level, with
-a SHA256SUMS list for each set. A second ``make handoff`` on the same
+``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/grade``,
+one folder a level, with a SHA256SUMS list for each set. A second ``make handoff`` on the same
 databases gives the same lists, GDS included, since neither the layout
 writer nor the extractor stamps the time.
 
@@ -179,3 +180,46 @@ A cell is of smallest drive when no SLVT cell of the same function, read
 from the master name without its drive suffix and flavour, has a smaller
 drive. Macros, outlines, pins and the partitions' places in the top are those
 of the frozen set.
+
+The 900 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade is a third set, ``build/handoff/grade``, for a chip on the updated
+kit that runs the core clock at 900 MHz (1,111 ps). It drops into the place
+of the 800 MHz block: the same module and port names, pins in the same places
+and order, the same outline, modes and clock names. Its partitions are new
+layouts with the same outline and pins on the same edge, and its top has the
+partitions in the same places. Nothing else in the block's use changes
+except the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz sets
+     - Grade
+   * - ``clk`` period in ``func``
+     - 1,250 ps
+     - 1,111 ps; ``shift`` stays at 10 ns
+   * - Constraints of the functional mode and the views
+     - ``LEVEL.func.sdc``, ``LEVEL.views.sdc``
+     - ``LEVEL_900.func.sdc``, ``LEVEL_900.views.sdc``, beside the same
+       ``LEVEL.shift.sdc``
+   * - Bounds of one core period (apb crossing, reset pins)
+     - 1,250 ps
+     - 1,111 ps
+   * - Power at the workload, SRAMs at their estimate
+     - 481.5 mW (2 mW an SRAM)
+     - 540.3 mW (2.25 mW an SRAM)
+   * - ``AGE_INTERVAL`` of 2^24 cycles
+     - 20.97 ms
+     - 18.64 ms
+   * - Partition views
+     - the layout tool's extraction
+     - sign-off's extraction
+
+All grade views are written from sign-off's extraction. The grade's M9 has
+three straps of each rail under every bump column where the 800 MHz sets
+have two, on the same bumps, so the chip's bump array is unchanged.
+``make handoff-check`` reads the grade's set back as it does the others.
+

@@ -151,3 +151,113 @@ A copy of ``signoff/bet_part_900.toml`` that includes the base limits
 (``signoff run ... --only lock --out build/signoff/h_lockprobe``)::
 
     fail limits: 1 locked limits files of this name are not included: signoff/bet_part_900.limits.toml
+
+The dump port's slack on the placed grade top (``make grade-paths``, ideal
+clocks, estimated wires)::
+
+    ports: dump_tdata*    310.8 ps from u_dump.out_data[63]
+    ports: dump_tvalid    349.3 ps from u_dump.out_valid
+    ports: dump_tlast     322.7 ps from u_dump.out_last
+    ports: dump_tready    111.7 ps to u_dump.occupancy[3]
+
+Grid
+----
+
+The grade's partitions draw 66.1 mW each at sign-off (2.25 mW an SRAM), so
+each bump column took three M9 straps of its rail, at its centre and 6 um
+either side, in place of release 1.0's pair 8 um apart. Five straps 3 um
+apart were asked for first, and the grid generator left out the two that
+stood 1 um from their neighbours, so the setting names the three that it
+builds, and the feed points follow them. The early grid analysis feeds each
+bump as a 16 um square over all its straps, and read the same drop with two
+straps and with three (6.90 mV on VDD, 8.15 mV on VSS with the grade's
+partitions), so it cannot judge the strap count; sign-off reads 1.30% and
+1.74% with three. The pair grid was not signed off at the grade's power.
+
+Layout deck
+-----------
+
+The grade top's first whole sign-off (commit 15356a5) passed 29 checks and
+failed ``drc`` on one marker in its 234 windows::
+
+    fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+      direction perpendicular to the M1 length' at (160.79, 156.74) in bet_top
+
+The router had run net ``_21675_`` along the A1 pin of ``_45448_`` (AO21x1)
+in M1 between two vias. The route stage now routes the nets that
+``reroute_nets`` lists once more after the rest, with M2 as the lowest layer,
+and the grade lists that one net. Only its wires changed (one via onto the
+pin, no M1 wire), the router left no marker, and the flat timing read the
+same figures as before. The deck checks a sample of windows, so markers of
+this kind in the windows that it did not draw are not excluded.
+
+Hand-off
+--------
+
+``make handoff`` wrote the grade's set beside the release's two, and
+``make handoff-check`` read each back against the flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, with the abstract / flat
+     - Slow
+     - Typical
+     - Fast
+   * - Setup
+     - +63.9 / +64.0 ps
+     - +209.3 / +209.7 ps
+     - +279.9 / +279.3 ps
+   * - Hold
+     - +28.3 / +16.0 ps
+     - +17.8 / +12.8 ps
+     - +10.8 / +7.8 ps
+
+The release's frozen and ECO sets kept every checksum of release 1.0's
+except ``bet_top.common.sdc``, whose bounds now follow a period that a grade
+mode can set.
+
+Whole sign-off
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bet_part_900`` (commit 97a4a4a)
+     - ``bet_top_900`` (commit c14186c)
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup at SS / hold at FF
+     - +71.6 / +7.9 ps
+     - +63.9 / +10.8 ps
+   * - Worst setup path
+     - ``u_update.write_value[0][63]`` to ``u_tracker.flight_keep[54]``
+     - ``dump_tready`` to ``u_dump.occupancy[3]``
+   * - Static drop, VDD / VSS
+     - 0.318 / 0.448%
+     - 1.296 / 1.742%
+   * - Power at the workload
+     - 66.06 mW
+     - 540.27 mW
+   * - Mutants, all / control
+     - 27 of 30, 19 of 20
+     - 29 of 30, 16 of 20
+   * - Coverage, lines / branches
+     - 100 / 100%
+     - 100 / 99.7%
+   * - Layout deck
+     - 36 of 140 windows
+     - 234 of 1,170 windows
+
+Both runs were recorded with ``--record`` into ``runs/signoff.csv``. The
+top's ``frozen`` check found its pins, their order and the outline equal to
+release 1.0's, and ``make grade-checks`` passed: utilization 54.5%, SLVT 1.5%
+and 0%, no banned instance at either level, at most 5 hold buffers on a bank
+input, bank clock slew 21.4 ps at the typical corner, channels 6.48 um, drop
+sums 1.615% and 2.189%, all 74 strip registers in the strip, the top's
+signal pins, rows, outline and partitions equal to release 1.0's (its two
+supply pins follow the new M9 straps and are left out), flat timing as above,
+scan shift through all 19 chains with no wrong bit, and no control output
+unknown after reset from all X.

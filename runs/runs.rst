@@ -250,6 +250,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 29,730
      - 4,553
      - Speed grade at 900 MHz
+   * - 20
+     - c14186c
+     - top grade
+     - whole sign-off
+     - +63.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 43,404
+     - 6,491
+     - Speed grade at 900 MHz
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -52,6 +52,20 @@ bet_top,setup_slack_ns,0.053166
 bet_top,synth_cells,30307
 bet_top,timed_endpoints,40168
 bet_top,wire_length_um,455939
+bet_top_900,bench_partition_burst_rate,1.022
+bet_top_900,cell_area_um2,6491.38
+bet_top_900,core_area_um2,116386
+bet_top_900,die_area_um2,116596
+bet_top_900,excepted_endpoints,6252
+bet_top_900,exceptions,15
+bet_top_900,hold_slack_ns,0.010801
+bet_top_900,max_delays_ns,21.564
+bet_top_900,period_ns,1.111
+bet_top_900,power_mw,540.272
+bet_top_900,setup_slack_ns,0.06391
+bet_top_900,synth_cells,30305
+bet_top_900,timed_endpoints,40066
+bet_top_900,wire_length_um,454800
 bet_top_eco,bench_partition_burst_rate,1.022
 bet_top_eco,cell_area_um2,6508.66
 bet_top_eco,core_area_um2,116386

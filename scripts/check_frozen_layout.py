@@ -75,12 +75,15 @@ def read_component(tokens):
 
 def read_pin(tokens):
     direction = None
+    use = "SIGNAL"
     ports = [{"shapes": [], "place": ("UNPLACED", None, None)}]
     started = False
     for group in groups(tokens):
         keyword = group[0]
         if keyword == "DIRECTION":
             direction = group[1]
+        elif keyword == "USE":
+            use = group[1]
         elif keyword == "PORT":
             if started:
                 ports.append({"shapes": [], "place": ("UNPLACED", None, None)})
@@ -90,6 +93,7 @@ def read_pin(tokens):
         elif keyword in PLACEMENTS:
             ports[-1]["place"] = (keyword, (int(group[2]), int(group[3])), group[5])
     return {
+        "use": use,
         "direction": direction,
         "layer": tuple(tuple(sorted({shape[1] for shape in port["shapes"]})) for port in ports),
         "shape": tuple(tuple(port["shapes"]) for port in ports),
@@ -179,6 +183,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("frozen", help="frozen routed DEF")
     parser.add_argument("eco", help="ECO routed DEF")
+    parser.add_argument("--signal-pins", action="store_true",
+                        help="compare signal pins only, for a layout whose supply grid was rebuilt")
     args = parser.parse_args()
 
     frozen = read_layout(args.frozen)
@@ -239,7 +245,15 @@ def main():
                                                 show(field, after[field], units)))
         return changes
 
-    differences += compare("pin", frozen["pins"], eco["pins"], describe_pin)
+    def kept_pins(layout):
+        if not args.signal_pins:
+            return layout["pins"]
+        return {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+    if args.signal_pins:
+        supply = [name for name, pin in frozen["pins"].items() if pin["use"] in ("POWER", "GROUND")]
+        print("pins: %d supply pins left out (%s)" % (len(supply), " ".join(sorted(supply))))
+    differences += compare("pin", kept_pins(frozen), kept_pins(eco), describe_pin)
 
     if differences:
         noun = "difference" if differences == 1 else "differences"

@@ -9,7 +9,10 @@ AXI4-Stream. It is eight identical hardened partitions (`bet_part`, eight
 128x64 SRAM banks each) under one top (`bet_top`), closed on ASAP7 for an
 800 MHz core clock, then re-closed by ECO on a kit update that bans the
 smallest-drive SLVT cells and the AOI and OAI gates of more than four inputs
-and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7.
+and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. A faster
+speed grade, `bet_part_900` and `bet_top_900`, implements both levels again on
+the updated kit for a 900 MHz core clock, as a drop-in for the 800 MHz
+release.
 
 ![The ECO top: eight partitions in two rows around the spine](runs/bet_top_eco.png)
 
@@ -44,7 +47,57 @@ its paths, its power and the drop are estimates.
 | Four-state reset | no control output unknown | | | none | none | four-state reset check |
 | Router DRC | none | 0 | 0 | 0 | 0 | sign-off routing |
 
+## Speed grade at 900 MHz
+
+The grade (`bet_part_900`, `bet_top_900`) is built from synthesis on the
+updated kit at a 1,111 ps core clock, with the outlines, partition places and
+top pins of release 1.0. Its figures come from the runs named in the last
+column, on commit c14186c (run record "Speed grade at 900 MHz"); the release
+1.0 ECO columns are the figures above, at 1,250 ps.
+
+| Target | Limit | Partition 900 | Top 900 | Partition ECO | Top ECO | Run |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | PASS, 30 checks | PASS | PASS | `signoff run`, whole, `--record` |
+| Setup, SS | 1,111 ps period (1,250 for 1.0) | +71.6 ps | +63.9 ps | +25.7 ps | +31.6 ps | sign-off slack |
+| Hold, FF | 0 | +7.9 ps | +10.8 ps | +6.2 ps | +6.9 ps | sign-off slack |
+| Flat setup, slow / hold, fast, both modes | 0 | | +64.0 / +7.8 ps; shift +257.1 / +7.8 ps | | +25.3 / +6.2 ps | flat timing script (`grade-flat`) |
+| Clock insertion, flat, slow / typical / fast | at most 595 ps | | 566.1 / 435.4 / 363.8 ps | | 576.1 / 438.4 / 365.0 ps | flat timing script |
+| Clock skew, flat, slow / typical / fast | within 100 ps | | 27.8 / 27.6 / 31.0 ps | | 36.2 / 23.3 / 25.4 ps | flat timing script |
+| Dump ports, SS | 500 ps outside | | `dump_tdata` +310.8 ps placed; `dump_tready` +63.9 ps signed off | | `dump_tdata` +78.9 ps | `make grade-paths`; sign-off slack |
+| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.318 / 0.448% | 1.296 / 1.742%; sums 1.615 / 2.189% | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
+| SRAM power | 2.25 mW each (2.0 for 1.0) | 66.1 mW a partition | 540.3 mW | 58.8 mW | 481.5 mW | sign-off power |
+| Banned instances | none | 0 | 0 | 0 | 0 | banned-cell count |
+| SLVT share | at most 25% per level | 1.5% | 0% | 0.1% | 0% | SLVT check |
+| Utilization at floorplan | 54% | 54.5% | | 53.9% | | utilization check |
+| Outline, pins, partition places | as release 1.0 | 12,140 um2 | equal (supply pins follow the new M9) | | equal | sign-off frozen and goals; frozen-layout check |
+| Dump registers in the west strip | all 74 | | all 74 | | | strip check |
+| Throughput in a burst | 1.0 report a cycle | 1.022 | 1.022 | 1.022 | 1.022 | bench `+test=workload` |
+| Mutants caught, own bench | 85%, control 70% | 90%, 95% | 96.7%, 80% | 86.7%, 85% | 96.7%, 80% | sign-off mutants |
+| Channels between partitions | at most 10 um | | 6.48 um | | 6.48 um | channel check |
+| Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
+
+![The grade's top](runs/bet_top_900.png)
+
+The grade changes the RTL behind the define `BET_GRADE_900`, which only its
+configurations set: prefix adders in the partition's forwarding loop, the
+report slices' valid pin off their data path, and the merge's winner
+selected a cycle after its compare. No latency seen at a port changes, and
+the locked testbench passes unchanged. The dump port's registers are fenced
+in the west strip beside its pins, the top's leaves are aimed 15 ps ahead of
+the partitions' registers, and each bump column has three M9 straps of its
+rail in place of two.
+
 ## Status
+
+**Release 1.1 candidate: the 900 MHz grade.** Both grade levels give SIGNOFF
+PASS in whole runs recorded with `--record` (`bet_part_900`, 28 checks, at
+commit 97a4a4a; `bet_top_900`, 30 checks, at commit c14186c), every own
+check passes on the grade's layouts (`make grade-checks`), and the four
+release 1.0 levels still build with the same synthesized netlists and the
+same hand-off checksums but for one constraints file whose text changed. The
+release run, `make signoff` on all six levels in a clean clone, is recorded
+in `runs/` when it has run; until then release 1.0 below is the signed-off
+release.
 
 **Release 1.0.** The figures above come from commit 496b144 and the
 recorded runs in `runs/` (`runs/signoff.csv`; run records "Both levels signed
@@ -81,6 +134,23 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
+- The grade's layout deck runs on a sample of windows, as the release's
+  does: 234 of the top's 1,170 and 36 of the partition's 140. The one marker
+  that it found (V0.M1.AUX.3, a router M1 wire along a cell pin) was mended
+  by routing that net again; markers of that kind in windows that it did not
+  draw are not excluded.
+- The grade's grid was judged by sign-off alone. The early grid analysis
+  feeds each bump as a square over all its straps and reads the same drop
+  with two M9 straps and with three, and the pair grid was not signed off at
+  the grade's power, so the 1.84% that the plan expects without the change
+  was not measured.
+- CI took 1,844 s in its trial with the grade, on a machine loaded by a
+  sign-off run, over the 20 minutes aimed at. It places the grade's
+  partition and runs its early sign-off, but does not place the grade's top,
+  so the top's grade constraints are judged only by the whole sign-off.
+- The grade's surviving mutants (top 1 of 30 and 4 of 20 control ones;
+  partition 3 of 30 and 1 of 20) were not studied one by one as release
+  1.0's were.
 - Surviving mutants: three of 30 in the partition (idle SRAM read enables
   held at 1, an empty list slot's match) and one of 20 control ones, none of
   which changes a partition port in any use; at the top one of 30 and four of
@@ -108,8 +178,11 @@ The flow is driven by make from a clean checkout, with the installed tools
 only. `make ci` is the test command: it runs the reference model's unit
 tests, the testbench, the sign-off command's function checks at both levels,
 the partition's flow through global placement with its equivalence proof, the
-early sign-off runs of both levels and the floorplan check. `.ci/run` installs
-what the tests import and calls it.
+early sign-off runs of both levels and the floorplan check, and for the
+grade sign-off's bench checks on its RTL, its partition's placement with the
+equivalence proof, the floorplan check and the early sign-off run, and the
+freshness of its feed points. `.ci/run` installs what the tests import and
+calls it.
 
 | Target | What it builds |
 |---|---|
@@ -118,13 +191,16 @@ what the tests import and calls it.
 | `make kit-update` | the updated kit under `build/kit_update` |
 | `make eco` | the ECO of both levels on their frozen routed databases, under `build/bet_part_eco` and `build/bet_top_eco` |
 | `make own-checks`, `make eco-checks` | the project's own checks of the frozen and the ECO layouts |
-| `make signoff` | every level from a clean checkout to GDS, ECOs included, the sign-off command on all four configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
-| `make handoff`, `make handoff-check` | the frozen and ECO hand-off sets under `build/handoff`, and their read-back |
+| `make signoff` | every level from a clean checkout to GDS, ECOs and grade included, the sign-off command on all six configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make grade-part`, `make grade-top` | the 900 MHz grade's levels under `build/bet_part_900` and `build/bet_top_900` |
+| `make grade-checks`, `make grade-paths` | the project's own checks of the grade's layouts, and its worst paths by group |
+| `make handoff`, `make handoff-check` | the frozen, ECO and grade hand-off sets under `build/handoff`, and their read-back |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
 not contain: `signoff run signoff/NAME.toml` for `bet_part`, `bet_top`,
-`bet_part_eco` and `bet_top_eco`, in that order. Only SIGNOFF PASS is signed
+`bet_part_eco`, `bet_top_eco`, `bet_part_900` and `bet_top_900`, in that
+order. Only SIGNOFF PASS is signed
 off. Open items stand in `signoff/pending` with their figures; it is empty.
 
 The synthesis, layout, simulation and equivalence tools, their versions and
