@@ -183,9 +183,11 @@ Speed grade at 900 MHz
 ----------------------
 
 The grade's plan was read against its budgets and locked limits before it
-was fixed, and its architecture changes were read once more, before the RTL
-changed, by a reader given only the requirements and the plan. The first
-table holds the plan's findings, the second those of the later reading.
+was fixed, and its architecture changes were read once more by a reader given
+only the requirements and the plan. That reading began before any RTL
+changed; its findings came back once the prefix adders were written and
+before the slice and merge changes. The first table holds the plan's
+findings, the second those of the later reading.
 Figures come from the grade's runs at 1,111 ps (run record "Speed grade at
 900 MHz").
 

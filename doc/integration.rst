@@ -208,7 +208,8 @@ except the following.
    * - Bounds of one core period (apb crossing, reset pins)
      - 1,250 ps
      - 1,111 ps
-   * - Power at the workload, SRAMs at their estimate
+   * - Power at the workload, SRAMs at their estimate (sign-off power of
+       ``bet_top_eco`` and ``bet_top_900``)
      - 481.5 mW (2 mW an SRAM)
      - 540.3 mW (2.25 mW an SRAM)
    * - ``AGE_INTERVAL`` of 2^24 cycles

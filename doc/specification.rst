@@ -558,11 +558,12 @@ it forces the result to all ones, so the saturation adds no level after the
 sum. Written as generate, propagate and prefix terms, the adders keep their
 depth through synthesis and use no full adder. With the ripple adders the
 placed partition read +138.2 ps at the bank write registers at 1,111 ps, and
-+211.7 ps with the prefix adders. Reports are still written six cycles after
++211.7 ps with the prefix adders (run record "Speed grade at 900 MHz"). Reports are still written six cycles after
 the partition port, and back-to-back updates of one entry still forward.
 
-The registers on the dump pins, and those that take ``dump_tready`` (the
-stream registers, the read pointer and the occupancy), are fenced in the west
+The registers on the dump pins, and those that take ``dump_tready`` (the 66
+stream registers, the read pointer, the occupancy and the active flag, 74 in
+all), are fenced in the west
 strip between half the south partition's height and the north row, beside
 the pins, together with their port buffers. A dump output is then the launch
 register's clock to output (about 100 ps), at most 20 um of wire (about
@@ -582,7 +583,9 @@ are as before.
 
 The top's leaves are aimed 15 ps ahead of the partitions' registers at the
 slow corner, which keeps the flat insertion under 595 ps with more margin
-than release 1.0's 19 ps under the scaled wire capacitance.
+than release 1.0's 19 ps under the scaled wire capacitance: the grade's
+flat insertion is 566.1 ps at the slow corner (run record "Speed grade at
+900 MHz").
 
 With 2.25 mW per SRAM the partitions draw more current through the top's
 grid, whose VSS drop release 1.0 left at 1.64%. The feed points follow the

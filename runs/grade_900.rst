@@ -251,6 +251,18 @@ Whole sign-off
      - 36 of 140 windows
      - 234 of 1,170 windows
 
+Lines of the two runs' logs::
+
+    PASS  slack        36 of 36 items passed, 120 s
+    PASS  ir           2 of 2 items passed, 715 s
+    PASS  mutants      2 of 2 items passed, 766 s
+    SIGNOFF PASS bet_part_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  slack        36 of 36 items passed, 148 s
+    PASS  frozen       3 of 3 items passed, 160 s
+    PASS  ir           2 of 2 items passed, 681 s
+    PASS  drc          3 of 3 items passed, 1329 s
+    SIGNOFF PASS bet_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Both runs were recorded with ``--record`` into ``runs/signoff.csv``. The
 top's ``frozen`` check found its pins, their order and the outline equal to
 release 1.0's, and ``make grade-checks`` passed: utilization 54.5%, SLVT 1.5%

@@ -144,13 +144,16 @@ Open and known weaknesses:
   with two M9 straps and with three, and the pair grid was not signed off at
   the grade's power, so the 1.84% that the plan expects without the change
   was not measured.
-- CI took 1,844 s in its trial with the grade, on a machine loaded by a
-  sign-off run, over the 20 minutes aimed at. It places the grade's
+- CI took 1,844 s and 1,753 s in its two trials with the grade (the second
+  on commit 2791a5f, rc 0), on a machine loaded by sign-off runs, over the
+  20 minutes aimed at. It places the grade's
   partition and runs its early sign-off, but does not place the grade's top,
   so the top's grade constraints are judged only by the whole sign-off.
 - The grade's surviving mutants (top 1 of 30 and 4 of 20 control ones;
-  partition 3 of 30 and 1 of 20) were not studied one by one as release
-  1.0's were.
+  partition 3 of 30 and 1 of 20) are the same mutants, on the same lines and
+  instances, as release 1.0's ECO runs, studied in the run record "Partition
+  mutants"; none lies in the grade's new logic, where the draws placed one
+  mutant in each level's prefix adder, and both were caught.
 - Surviving mutants: three of 30 in the partition (idle SRAM read enables
   held at 1, an empty list slot's match) and one of 20 control ones, none of
   which changes a partition port in any use; at the top one of 30 and four of
