@@ -262,6 +262,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 43,404
      - 6,491
      - Speed grade at 900 MHz
+   * - 21
+     - 2791a5f
+     - all six levels
+     - make signoff, clean clone
+     - as rows 7, 8, 10, 11, 19, 20
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - Release 1.1 run
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -89,17 +89,19 @@ rail in place of two.
 
 ## Status
 
-**Release 1.1 candidate: the 900 MHz grade.** Both grade levels give SIGNOFF
-PASS in whole runs recorded with `--record` (`bet_part_900`, 28 checks, at
-commit 97a4a4a; `bet_top_900`, 30 checks, at commit c14186c), every own
-check passes on the grade's layouts (`make grade-checks`), and the four
-release 1.0 levels still build with the same synthesized netlists and the
-same hand-off checksums but for one constraints file whose text changed. The
-release run, `make signoff` on all six levels in a clean clone, is recorded
-in `runs/` when it has run; until then release 1.0 below is the signed-off
-release.
+**Release 1.1: the 900 MHz grade, commit 2791a5f.** The grade's figures
+above come from commit c14186c (its partition's sign-off from 97a4a4a), and
+both grade levels give SIGNOFF PASS in whole runs recorded with `--record`.
+The release run, `make signoff` in a fresh clone of the release commit
+2791a5f beside the locked limits, rebuilt all six levels to GDS and gave
+SIGNOFF PASS for `bet_part` (29 checks), `bet_top` (30), `bet_part_eco`
+(30), `bet_top_eco` (31), `bet_part_900` (29) and `bet_top_900` (31), with
+every own check passing, in 143 minutes on 15 cores (run record "Release 1.1
+run"). Its six DEFs are byte-identical to the recorded builds', the release
+1.0 levels included, and every level's figures match `runs/signoff.csv`.
+Only documents and run records changed after the release commit.
 
-**Release 1.0.** The figures above come from commit 496b144 and the
+**Release 1.0.** The release 1.0 table comes from commit 496b144 and the
 recorded runs in `runs/` (`runs/signoff.csv`; run records "Both levels signed
 off, whole runs", "Kit-update ECO of both levels", "Flat timing against the
 top's sign-off, and under the kit update").
@@ -115,6 +117,10 @@ applicable in such a clone, which has no copy of the locked limits beside
 it; it passes in the recorded runs.
 
 Closed:
+- The 900 MHz grade: both levels signed off at 1,111 ps on the updated kit,
+  as a drop-in (outline, partition places, top pins and their order as
+  release 1.0's), with every own check passing and its hand-off set read
+  back within 15 ps of the flat timing.
 - Both frozen levels and both ECO levels give SIGNOFF PASS in whole runs
   recorded with `--record`, and every own check passes on the frozen and the
   ECO layouts.
