@@ -11,28 +11,107 @@ foreach lib [concat [string map {_SS_ _TT_} $slow_libs] $macro_typical_libs] {
 read_db $::env(POWER_DB)
 read_constraints $func_sdc
 source $rc_script
-# the platform gives M8 and M9 no resistance, so they take the extraction
-# rules' values
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set power_dir $build_dir/power
+if {[info exists ::env(POWER_DIR)]} {
+  set power_dir $::env(POWER_DIR)
+}
 file mkdir $power_dir
+
+# upper straps
+# the platform gives M8 and M9 no resistance, so they take the 0.401 ohm per
+# square that sign-off gives them and M7, which the analysis scales by the
+# drawn width of each strap
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance 0.401
+}
 
 # partitions
 # each takes its own cells' power and a fixed figure for each register file
+set partitions [macros_by_name]
+if {![llength $partitions]} {
+  error "no partition placed in $::env(POWER_DB)"
+}
 set file [open $::env(PARTITION_POWER)]
 set partition_cells_mw [string trim [read $file]]
 close $file
-set partition_mw [expr {$partition_cells_mw + $partition_srams * $sram_mw}]
-foreach inst [macros_by_name] {
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_mw / 1000.0}]
+if {![string is double -strict $partition_cells_mw] || $partition_cells_mw <= 0} {
+  error "no partition power in $::env(PARTITION_POWER)"
 }
+set partition_mw [expr {$partition_cells_mw + $partition_srams * $sram_mw}]
 report_power
-puts [format "power: each partition %.1f mW, %.1f mW of cells and %d register files at %.1f mW" \
+puts [format "power: each partition %.1f mW, %.1f mW of cells and %d register files at %.2f mW" \
   $partition_mw $partition_cells_mw $partition_srams $sram_mw]
+
+# partition loads
+# sign-off draws a partition's current from the middle of each of its supply
+# pin shapes, where this analysis would spread it along them, so a load cell
+# with pins at those middles is laid on each partition and takes its power
+# (the analysis then warns that these pins hang on the partitions' pins alone)
+set master [[lindex $partitions 0] getMaster]
+set file [open $power_dir/partition_load.lef w]
+puts $file "VERSION 5.8 ;"
+puts $file "MACRO partition_load"
+puts $file "  CLASS BLOCK ;"
+puts $file "  ORIGIN 0 0 ;"
+puts $file [format "  SIZE %.4f BY %.4f ;" [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+set supply_pins {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  lappend supply_pins [$mterm getName]
+  puts $file "  PIN [$mterm getName]"
+  puts $file "    DIRECTION INOUT ;"
+  puts $file "    USE [$mterm getSigType] ;"
+  puts $file "    PORT"
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set half [expr {min([$box getDX], [$box getDY]) / 2.0}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      puts $file "      LAYER [[$box getTechLayer] getName] ;"
+      puts $file [format "        RECT %.4f %.4f %.4f %.4f ;" [expr {($x - $half) / $dbu}] [expr {($y - $half) / $dbu}] \
+        [expr {($x + $half) / $dbu}] [expr {($y + $half) / $dbu}]]
+    }
+  }
+  puts $file "    END"
+  puts $file "  END [$mterm getName]"
+}
+puts $file "END partition_load"
+puts $file "END LIBRARY"
+close $file
+if {[llength $supply_pins] < 2} {
+  error "[$master getName] has [llength $supply_pins] supply pins"
+}
+read_lef -library $power_dir/partition_load.lef
+set load_master [[ord::get_db] findMaster partition_load]
+foreach inst $partitions {
+  set load [odb::dbInst_create $block $load_master [$inst getName]_load]
+  $load setOrient [$inst getOrient]
+  $load setLocation {*}[$inst getLocation]
+  $load setPlacementStatus FIRM
+  foreach pin $supply_pins {
+    [$load findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  set_pdnsim_inst_power -inst [$load getName] -power [expr {$partition_mw / 1000.0}]
+}
+
+# clock gates
+# on a placed layout each gate drives its whole gated net alone, and the
+# tree will share that net's switching power among its buffers, so a gate
+# keeps only its internal and leakage power
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  with_output_to_variable text {report_power -instances $cell -digits 4}
+  if {![regexp -line {^\s*([0-9.eE+-]+)\s+[0-9.eE+-]+\s+([0-9.eE+-]+)\s+[0-9.eE+-]+\s+\S+$} $text -> internal leakage]} {
+    error "no power reported for [get_full_name $cell]"
+  }
+  set_pdnsim_inst_power -inst [get_full_name $cell] -power [expr {$internal + $leakage}]
+}
 
 # bank strips
 # the register files stand along each partition's far edge, so their band is
@@ -50,7 +129,7 @@ regexp {SIZE [0-9.]+ BY ([0-9.]+)} [read $file] -> bank_height
 close $file
 set bank_centre [expr {([tcl::mathfunc::min {*}$bank_y] + [tcl::mathfunc::max {*}$bank_y] + $bank_height) / 2}]
 set strip_rows {}
-foreach inst [macros_by_name] {
+foreach inst $partitions {
   set box [$inst getBBox]
   set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
   set bottom [expr {double([$box yMin]) / $dbu}]
@@ -88,8 +167,17 @@ proc strap_centres {net_name layer} {
   lsort -real -unique $centres
 }
 
-# straps of one rail closer than half a bump pitch stand under one bump
-set bumps {}
+# feed points
+# straps of one rail closer than half a bump pitch stand under one bump, and
+# the bump feeds them as sign-off does, through squares of the strap's width
+# laid end to end along each of them
+set offsets {}
+set half_span [expr {($bump_size - $upper_strap_width) / 2}]
+for {set offset [expr {-$half_span}]} {$offset <= $half_span + 1e-6} {set offset [expr {$offset + $upper_strap_width}]} {
+  lappend offsets $offset
+}
+set bump_count 0
+set file [open $power_dir/sources.toml w]
 foreach net {VDD VSS} volts [list $supply_volts 0.0] {
   set columns {}
   foreach x [strap_centres $net M9] {
@@ -99,44 +187,50 @@ foreach net {VDD VSS} volts [list $supply_volts 0.0] {
       lappend columns [list $x]
     }
   }
-  set file [open $power_dir/$net.vsrc w]
-  foreach straps $columns {
-    set x [expr {([lindex $straps 0] + [lindex $straps end]) / 2}]
-    foreach y $bump_rows {
-      puts $file [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_size $volts]
-      lappend bumps [list $net $straps $y]
-    }
+  if {![llength $columns]} {
+    error "no M9 straps on $net"
   }
-  close $file
-}
-puts "power: [llength $bumps] bumps in [llength $bump_rows] rows at y [join [lmap y $bump_rows {format %.1f $y}] { }]"
-
-# the same bumps as sign-off's feed points, which it takes as squares of the
-# strap's width, so each pad is a row of them along its strap, end to end
-set offsets {}
-set half_span [expr {($bump_size - $upper_strap_width) / 2}]
-for {set offset [expr {-$half_span}]} {$offset <= $half_span + 1e-6} {set offset [expr {$offset + $upper_strap_width}]} {
-  lappend offsets $offset
-}
-set file [open $power_dir/sources.toml w]
-foreach net {VDD VSS} {
   set points {}
-  foreach bump $bumps {
-    lassign $bump bump_net straps y
-    if {$bump_net ne $net} {
-      continue
-    }
-    foreach x $straps {
-      foreach offset $offsets {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+  set sources [open $power_dir/$net.vsrc w]
+  foreach straps $columns {
+    foreach y $bump_rows {
+      incr bump_count
+      foreach x $straps {
+        foreach offset $offsets {
+          puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x [expr {$y + $offset}] $upper_strap_width $volts]
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        }
       }
     }
   }
+  close $sources
   puts $file "sources.$net = \[[join $points {, }]\]"
 }
 close $file
+puts "power: $bump_count bumps in [llength $bump_rows] rows at y [join [lmap y $bump_rows {format %.1f $y}] { }]"
 
 # static drop on each rail
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $power_dir/$net.vsrc -voltage_file $power_dir/$net.voltage.csv
+}
+
+# worst pin of each rail
+foreach net {VDD VSS} volts [list $supply_volts 0.0] {
+  set file [open $power_dir/$net.voltage.csv]
+  gets $file
+  set worst -1.0
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] inst pin layer x y pin_volts
+    set drop [expr {abs($volts - $pin_volts)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set place "$inst ($x, $y)"
+    }
+  }
+  close $file
+  if {$worst < 0} {
+    error "no pin voltages in $power_dir/$net.voltage.csv"
+  }
+  puts [format "power: %s drop %.2f mV, %.3f%% of %.2f V, worst at %s" $net [expr {1000 * $worst}] \
+    [expr {100 * $worst / $supply_volts}] $supply_volts $place]
 }
