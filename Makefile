@@ -338,7 +338,7 @@ handoff-check:
 GRADE_PART := build/$(PART)_900
 GRADE_PART_VARS := GRADE=900 PART_BUILD=$(GRADE_PART) RTL_DEFINES=BET_GRADE_900=1 \
   PART_GRADE_RTL=$(RTL_DIR)/bet_sat_add.sv PART_GRADE_SDC="$(wildcard constraints/$(PART)_900.*.sdc)" \
-  PART_VIEWS_SPEF=$(GRADE_PART)/6_final.signoff.spef FLOW_LIB="$(FLOW_LIB) flow/$(PART)/grade_900.tcl"
+  PART_VIEWS_SPEF=$(GRADE_PART)/6_final.signoff.spef FLOW_LIB="$(FLOW_LIB) flow/$(PART)/kit_update.tcl flow/$(PART)/grade_900.tcl"
 .PHONY: grade grade-part grade-part-place grade-part-checks grade-early
 
 grade-part-place: $(KIT_UPDATE)/banned_cells.txt
@@ -361,7 +361,7 @@ $(GRADE_PART)/6_final.signoff.spef: $(GRADE_PART)/6_final.odb scripts/level_extr
 GRADE_TOP := build/bet_top_900
 GRADE_TOP_VARS := GRADE=900 RTL_DEFINES=BET_GRADE_900=1 BET_TOP_BUILD=$(GRADE_TOP) BET_PART_DB=$(GRADE_PART)/6_final.odb \
   BET_PART_VIEWS=$(GRADE_PART)/views BET_TOP_SDC="$(wildcard constraints/bet_top*.sdc)" \
-  BET_TOP_SETUP="flow/bet_top/setup.tcl flow/bet_top/grade_900.tcl $(wildcard flow/lib/*.tcl)"
+  BET_TOP_SETUP="flow/bet_top/setup.tcl flow/bet_top/kit_update.tcl flow/bet_top/grade_900.tcl $(wildcard flow/lib/*.tcl)"
 .PHONY: grade-top grade-top-place
 
 grade-top-place: grade-part
@@ -453,3 +453,79 @@ grade-paths:
 	grep '^paths' $(GRADE_PART)/logs/paths.log
 	GRADE=900 LEVEL_DB=$(GRADE_TOP)/3_place.odb $(BET_TOP_LAYOUT) scripts/report_ports.tcl > $(GRADE_LOGS)/ports.log 2>&1
 	grep '^ports' $(GRADE_LOGS)/ports.log
+
+
+# compact derivative
+# a new implementation of both levels on the kit update at 70% starting
+# utilization, from release 1.0's RTL and constraints, built by the same rules
+# into folders of their own
+COMPACT_PART := build/$(PART)_compact
+COMPACT_PART_VARS := DERIVATIVE=compact PART_BUILD=$(COMPACT_PART) \
+  PART_VIEWS_SPEF=$(COMPACT_PART)/6_final.signoff.spef \
+  FLOW_LIB="$(FLOW_LIB) flow/$(PART)/kit_update.tcl flow/$(PART)/compact.tcl"
+.PHONY: compact-part compact-part-place compact-part-cts
+
+compact-part-place: $(KIT_UPDATE)/banned_cells.txt
+	$(MAKE) place equiv check-floorplan $(COMPACT_PART_VARS)
+
+compact-part-cts: $(KIT_UPDATE)/banned_cells.txt
+	$(MAKE) cts $(COMPACT_PART_VARS)
+
+compact-part: $(KIT_UPDATE)/banned_cells.txt
+	$(MAKE) final views pictures $(COMPACT_PART_VARS)
+
+$(COMPACT_PART)/6_final.signoff.spef: $(COMPACT_PART)/6_final.odb scripts/level_extract.tcl
+	DERIVATIVE=compact LEVEL_SETUP=$(PART_SETUP) LEVEL_DEF=$(COMPACT_PART)/6_final.def LEVEL_OUT=$(basename $@) \
+	  KIT_DIR=$(KIT_UPDATE) openroad -no_splash -exit -threads 4 scripts/level_extract.tcl > $(COMPACT_PART)/logs/signoff_spef.log 2>&1
+
+COMPACT_TOP := build/bet_top_compact
+COMPACT_TOP_VARS := DERIVATIVE=compact BET_TOP_BUILD=$(COMPACT_TOP) BET_PART_DB=$(COMPACT_PART)/6_final.odb \
+  BET_PART_VIEWS=$(COMPACT_PART)/views BET_TOP_SDC="$(wildcard constraints/bet_top.*.sdc)" \
+  BET_TOP_SETUP="flow/bet_top/setup.tcl flow/bet_top/kit_update.tcl flow/bet_top/compact.tcl $(wildcard flow/lib/*.tcl)"
+.PHONY: compact-top compact-top-place
+
+compact-top-place: compact-part
+	$(MAKE) bet_top-place $(COMPACT_TOP_VARS)
+
+compact-top: compact-part
+	$(MAKE) bet_top-gds bet_top-pictures $(COMPACT_TOP_VARS)
+
+# early grid analysis of the compact placed top
+.PHONY: compact-top-power
+compact-top-power:
+	$(MAKE) bet_top-power $(COMPACT_TOP_VARS) BET_TOP_POWER_DB=$(COMPACT_TOP)/3_place.odb
+
+# the bump pitch study: the placed top and its early grid analysis at each
+# pitch, in folders of their own
+STUDY_PITCHES := 30 35 40 45
+.PHONY: compact-pitch-study
+compact-pitch-study: compact-part
+	for pitch in $(STUDY_PITCHES); do \
+	  study=$(COMPACT_TOP)_pitch$$pitch; \
+	  $(MAKE) bet_top-place bet_top-power $(COMPACT_TOP_VARS) BUMP_PITCH=$$pitch BET_TOP_BUILD=$$study \
+	    BET_TOP_POWER_DB=$$study/3_place.odb > $(COMPACT_TOP)/logs/pitch_$$pitch.log 2>&1 || exit 1; \
+	  echo "pitch $$pitch um:"; grep '^power:' $$study/logs/power.log; \
+	done
+
+# the compact die's feed points, from its own bump map
+COMPACT_POWER_SOURCES := signoff/bet_top_compact.power.toml
+.PHONY: compact-power-sources check-compact-power-sources
+
+compact-power-sources: $(COMPACT_PART)/2_floorplan.def
+	DERIVATIVE=compact python3 scripts/power_sources.py --partition-def $< --output $(COMPACT_POWER_SOURCES)
+
+check-compact-power-sources: $(COMPACT_PART)/2_floorplan.def
+	mkdir -p $(dir $(POWER_SOURCES_FRESH))
+	DERIVATIVE=compact python3 scripts/power_sources.py --partition-def $< --output $(dir $(POWER_SOURCES_FRESH))/bet_top_compact.power.toml
+	diff -u $(COMPACT_POWER_SOURCES) $(dir $(POWER_SOURCES_FRESH))/bet_top_compact.power.toml || \
+	  { echo "$(COMPACT_POWER_SOURCES) is stale: run make compact-power-sources"; exit 1; }
+
+# the worst paths by group on the compact placed layouts, and the dump port's
+# slack on the placed top
+.PHONY: compact-paths
+compact-paths:
+	DERIVATIVE=compact LEVEL_SETUP=$(PART_SETUP) LEVEL_DB=$(COMPACT_PART)/3_place.odb $(BET_TOP_LAYOUT) scripts/report_paths.tcl \
+	  > $(COMPACT_PART)/logs/paths.log 2>&1
+	grep '^paths' $(COMPACT_PART)/logs/paths.log
+	DERIVATIVE=compact LEVEL_DB=$(COMPACT_TOP)/3_place.odb $(BET_TOP_LAYOUT) scripts/report_ports.tcl > $(COMPACT_TOP)/logs/ports.log 2>&1
+	grep '^ports' $(COMPACT_TOP)/logs/ports.log

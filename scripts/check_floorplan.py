@@ -5,7 +5,7 @@ import re
 import subprocess
 import sys
 
-SETTINGS = ["design", "core_utilization", "height_per_width", "core_margin", "channel_width",
+SETTINGS = ["design", "core_utilization", "height_per_width", "ratio_of", "core_margin", "channel_width",
             "macro_halo", "pin_layer", "signal_layers", "clock_layers", "scan_chains",
             "tech_lef", "cell_lefs", "macro_lefs"]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -138,9 +138,12 @@ def main():
     print("utilization %.1f%% of a %.3f x %.3f um core (plan %.0f%%)" % (utilization, core_width, core_height, planned))
     if abs(utilization - planned) > args.tolerance:
         faults.append("utilization %.1f%% is more than %.0f points from %.0f%%" % (utilization, args.tolerance, planned))
-    ratio = core_height / core_width
+    if settings["ratio_of"] == "outline":
+        ratio = (die[3] - die[1]) / (die[2] - die[0])
+    else:
+        ratio = core_height / core_width
     if abs(ratio - float(settings["height_per_width"])) > 0.01:
-        faults.append("core height over width is %.3f, not %s" % (ratio, settings["height_per_width"]))
+        faults.append("%s height over width is %.3f, not %s" % (settings["ratio_of"], ratio, settings["height_per_width"]))
     for name, item in components.items():
         if item[1] == "UNPLACED":
             faults.append("%s is not placed" % name)

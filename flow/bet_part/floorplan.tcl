@@ -61,6 +61,7 @@ set pairs_per_row [expr {$pair_count / $bank_rows}]
 set slot_width [expr {$core_width / $pairs_per_row}]
 set core_top [expr {$core_margin + $core_height}]
 set track_pitch [[[[ord::get_db] getTech] findLayer $bank_pin_layer] getPitch]
+set channel_centres {}
 for {set pair 0} {$pair < $pair_count} {incr pair} {
   set row [expr {$pair / $pairs_per_row}]
   set column [expr {$pair % $pairs_per_row}]
@@ -98,6 +99,7 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 
   # rows at the channel mouth stay free of logic for the hold buffers into the banks
   set mouth_centre [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+  lappend channel_centres [expr {double($mouth_centre) / $dbu}]
   set mouth_half [expr {round($mouth_width * $dbu / 2)}]
   set mouth [odb::dbBlockage_create $block [expr {$mouth_centre - $mouth_half}] \
     [expr {$keep_out_bottom - round($mouth_rows * $row_height * $dbu)}] \
@@ -127,6 +129,16 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
+# with the pairs side by side the core straps cannot pass between them, so
+# the straps over the banks reach the rest of the grid by one strap down the
+# middle of each pin channel, the rails alternating, since a pair would stand
+# in the banks' halos
+if {[info exists channel_straps] && $channel_straps} {
+  foreach centre $channel_centres net {VDD VSS VDD VSS} {
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -nets $net -pitch $core_width \
+      -offset [expr {$centre - $core_margin - $m5_strap_width / 2}] -number_of_straps 1
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

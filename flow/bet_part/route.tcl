@@ -40,14 +40,18 @@ report_worst_slack -min -digits 1
 
 # detailed route
 # M7 and above stay free for the top's wiring and grid
-detailed_route -top_routing_layer $top_routing_layer -output_drc $reports/5_route.drc.rpt
+set route_layers [list -top_routing_layer $top_routing_layer]
+if {[info exists route_bottom_layer]} {
+  lappend route_layers -bottom_routing_layer $route_bottom_layer
+}
+detailed_route {*}$route_layers -output_drc $reports/5_route.drc.rpt
 
 # a wire into a bank pin that sits beside one of the bank's supply bars can
 # end on the bar, and a second pass from the routed design leads it into the
 # pin instead
 set pass 1
 while {[route_markers $reports/5_route.drc.rpt] && $pass < $route_passes} {
-  detailed_route -top_routing_layer $top_routing_layer -output_drc $reports/5_route.drc.rpt
+  detailed_route {*}$route_layers -output_drc $reports/5_route.drc.rpt
   incr pass
 }
 puts "router markers: [route_markers $reports/5_route.drc.rpt] after $pass passes"

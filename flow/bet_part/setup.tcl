@@ -48,6 +48,7 @@ set reset_port rst_n
 set site_name asap7sc7p5t
 set core_utilization 0.54
 set height_per_width 1.5
+set ratio_of core
 set core_margin 1.08
 set channel_width 3.5
 set bank_pin_layer M4
@@ -128,4 +129,9 @@ set views_spef $build_dir/6_final.spef
 # speed grade
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   source flow/$design/grade_$::env(GRADE).tcl
+}
+
+# derivatives
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  source flow/$design/$::env(DERIVATIVE).tcl
 }

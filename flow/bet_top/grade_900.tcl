@@ -1,17 +1,6 @@
 set build_dir build/${design}_900
 
-# updated kit
-# the grade is built on the kit update from synthesis on, with its banned
-# cells barred everywhere
-set kit_dir build/kit_update
-set slow_libs [lmap lib $slow_libs {file join $kit_dir lib NLDM [file tail $lib]}]
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-set rc_script $kit_dir/setRC.tcl
-set rcx_rules $kit_dir/rcx_patterns.rules
-set channel [open $kit_dir/banned_cells.txt]
-set banned [regexp -all -inline {\S+} [read $channel]]
-close $channel
-set dont_use [concat $dont_use $banned]
+source flow/bet_top/kit_update.tcl
 
 # partition views
 # the grade's partition, by the views written from its routed layout

@@ -56,9 +56,9 @@ proc route_markers {report} {
 # detailed route
 # a call that leaves markers is followed by one more, which goes on from its wires
 set drc_report $build_dir/reports/5_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 if {[route_markers $drc_report]} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
+  detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 }
 
 # constraints again on the extracted wires, so that the port budgets count
@@ -74,7 +74,7 @@ repair_hold_on_routes $hold_margin $rcx_rules
 
 # a round that the repair takes back can leave markers behind, which a last
 # pass of the router clears
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 puts "route: [route_markers $drc_report] markers"
 
 # nets whose wires broke a rule of the layout deck at sign-off are routed

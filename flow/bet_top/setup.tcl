@@ -128,6 +128,7 @@ set hold_margin 5
 set setup_repair {}
 
 # routing
+set route_bottom_layer M1
 # nets to route again once the rest is routed, for a rule of the layout deck
 set reroute_nets {}
 
@@ -155,4 +156,9 @@ set partition_srams 8
 # speed grade
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   source flow/$design/grade_$::env(GRADE).tcl
+}
+
+# derivatives
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  source flow/$design/$::env(DERIVATIVE).tcl
 }
