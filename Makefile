@@ -123,21 +123,23 @@ layouts:
 	$(MAKE) bet_top-gds bet_top-pictures
 	$(MAKE) eco
 	$(MAKE) grade-top
+	$(MAKE) compact-top
 
 # an open item ends the command's run with exit 0, so each level's verdict is
 # read from its last line, and only SIGNOFF PASS counts
 signoff: layouts
 	mkdir -p build/logs
 	failed=""; \
-	for level in $(PART) bet_top $(PART)_eco bet_top_eco $(PART)_900 bet_top_900; do \
+	for level in $(PART) bet_top $(PART)_eco bet_top_eco $(PART)_900 bet_top_900 $(PART)_compact bet_top_compact; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/logs/signoff.$$level.log || true; \
 	  tail -1 build/logs/signoff.$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) -k own-checks 2>&1 | tee build/logs/own-checks.log || failed="$$failed own-checks"; \
 	$(MAKE) -k eco-checks 2>&1 | tee build/logs/eco-checks.log || failed="$$failed eco-checks"; \
 	$(MAKE) -k grade-checks 2>&1 | tee build/logs/grade-checks.log || failed="$$failed grade-checks"; \
+	$(MAKE) -k compact-checks 2>&1 | tee build/logs/compact-checks.log || failed="$$failed compact-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: all six levels and the own checks pass"
+	echo "make signoff: all eight levels and the own checks pass"
 
 # the specification's targets that sign-off does not measure
 own-checks: part-checks top-checks bet_top-flat bet_top-scan reset-x-final
@@ -292,7 +294,7 @@ handoff_grade_sdc = rm -f $(HANDOFF)/grade/$(1)/constraints/*; \
 handoff: layouts
 	$(MAKE) bet_top-own-views $(TOP_ECO_VIEWS) build/bet_top/flat/bet_top.spef build/bet_top/flat/bet_part.spef \
 	  $(TOP_ECO)/flat/bet_top.spef $(TOP_ECO)/flat/bet_part.spef
-	$(MAKE) grade-top-views
+	$(MAKE) grade-top-views compact-top-views
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,$(PART),$(PART_BUILD),$(PART_VIEWS),build/bet_top/flat)
 	$(call handoff_level,frozen,bet_top,build/bet_top,build/bet_top/views,build/bet_top/flat)
@@ -300,9 +302,11 @@ handoff: layouts
 	$(call handoff_level,eco,bet_top,$(TOP_ECO),$(TOP_ECO)/views,$(TOP_ECO)/flat)
 	$(call handoff_level,grade,$(PART),$(GRADE_PART),$(GRADE_PART)/views,$(GRADE_FLAT))
 	$(call handoff_level,grade,bet_top,$(GRADE_TOP),$(GRADE_TOP)/views,$(GRADE_FLAT))
+	$(call handoff_level,compact,$(PART),$(COMPACT_PART),$(COMPACT_PART)/views,$(COMPACT_FLAT))
+	$(call handoff_level,compact,bet_top,$(COMPACT_TOP),$(COMPACT_TOP)/views,$(COMPACT_FLAT))
 	$(call handoff_grade_sdc,$(PART))
 	$(call handoff_grade_sdc,bet_top)
-	for set in frozen eco grade; do \
+	for set in frozen eco grade compact; do \
 	  (cd $(HANDOFF)/$$set && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS); \
 	  cat $(HANDOFF)/$$set/SHA256SUMS; \
 	done
@@ -317,10 +321,11 @@ READBACK_MARGIN := 15
 
 handoff-check:
 	failed=0; \
-	for set in frozen eco grade; do \
+	for set in frozen eco grade compact; do \
 	  kit=""; logs=build/bet_top/logs; \
 	  if [ $$set = eco ]; then kit=KIT_DIR=$(KIT_UPDATE); logs=$(TOP_ECO)/logs; fi; \
 	  if [ $$set = grade ]; then kit="GRADE=900 KIT_DIR=$(KIT_UPDATE) READBACK_SDC=bet_top_900.func.sdc"; logs=$(GRADE_LOGS); fi; \
+	  if [ $$set = compact ]; then kit="DERIVATIVE=compact KIT_DIR=$(KIT_UPDATE)"; logs=$(COMPACT_TOP)/logs; fi; \
 	  for corner in slow typical fast; do \
 	    log=$(HANDOFF)/readback.$$set.$$corner.log; \
 	    env $$kit HANDOFF_SET=$(HANDOFF)/$$set READBACK_CORNER=$$corner READBACK_MARGIN=$(READBACK_MARGIN) \
@@ -529,3 +534,59 @@ compact-paths:
 	grep '^paths' $(COMPACT_PART)/logs/paths.log
 	DERIVATIVE=compact LEVEL_DB=$(COMPACT_TOP)/3_place.odb $(BET_TOP_LAYOUT) scripts/report_ports.tcl > $(COMPACT_TOP)/logs/ports.log 2>&1
 	grep '^ports' $(COMPACT_TOP)/logs/ports.log
+
+# the specification's targets that sign-off does not measure, on the compact
+# layouts: starting utilization against 70%, the outline, SLVT, banned cells,
+# the bank pins' hold buffers and clock slew, channels, the drop's split, the
+# dump registers in the west strip, the top's pins in release 1.0's order,
+# flat timing, scan shift and the four-state reset
+COMPACT_FLAT := $(COMPACT_TOP)/levels
+COMPACT_LOGS := $(COMPACT_TOP)/logs
+.PHONY: compact-checks compact-part-checks compact-top-checks compact-flat compact-scan reset-x-compact compact-top-views
+
+compact-checks: compact-part-checks compact-top-checks compact-flat compact-scan reset-x-compact
+
+compact-part-checks: $(COMPACT_PART)/2_floorplan.def $(COMPACT_PART)/3_place.def $(COMPACT_PART)/6_final.def $(ECO_KIT)
+	DERIVATIVE=compact scripts/check_utilization.py --setup $(PART_SETUP) --def $(COMPACT_PART)/2_floorplan.def --plan 70
+	DERIVATIVE=compact scripts/check_floorplan.py --setup $(PART_SETUP) --def $(COMPACT_PART)/3_place.def | grep -v '^scan chain'
+	DERIVATIVE=compact scripts/check_slvt.py --setup $(PART_SETUP) --def $(COMPACT_PART)/6_final.def
+	python3 scripts/count_banned.py $(ECO_KIT) $(COMPACT_PART)/6_final.def
+	DERIVATIVE=compact scripts/count_bank_hold_buffers.py --setup $(PART_SETUP) --def $(COMPACT_PART)/6_final.def
+	for mode in func shift; do \
+	  log=$(COMPACT_PART)/logs/bank_clock_slew.$$mode.log; \
+	  DERIVATIVE=compact BUILD_DIR=$(COMPACT_PART) KIT_DIR=$(KIT_UPDATE) MODE=$$mode sta -no_splash -exit scripts/check_bank_clock_slew.tcl > $$log 2>&1 || \
+	    { grep '^bank clock slew\|rror' $$log; exit 1; }; \
+	  grep '^bank clock slew' $$log; \
+	done
+
+compact-top-checks: $(COMPACT_TOP)/6_final.def build/bet_top/6_final.def $(ECO_KIT)
+	DERIVATIVE=compact scripts/check_slvt.py --setup flow/bet_top/setup.tcl --def $(COMPACT_TOP)/6_final.def
+	python3 scripts/count_banned.py $(ECO_KIT) $(COMPACT_TOP)/6_final.def
+	DERIVATIVE=compact scripts/check_channels.py --setup flow/bet_top/setup.tcl --def $(COMPACT_TOP)/6_final.def
+	DERIVATIVE=compact scripts/check_strip.py --setup flow/bet_top/setup.tcl --def $(COMPACT_TOP)/6_final.def
+	python3 scripts/check_pin_order.py build/bet_top/6_final.def $(COMPACT_TOP)/6_final.def
+	scripts/check_ir_split.py build/signoff/$(PART)_compact/report.json build/signoff/bet_top_compact/report.json
+
+$(COMPACT_FLAT)/bet_part.spef: $(COMPACT_PART)/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_part/setup.tcl,$<,$(COMPACT_FLAT)/bet_part,$(COMPACT_LOGS)/flat_bet_part.log,DERIVATIVE=compact KIT_DIR=$(KIT_UPDATE))
+
+$(COMPACT_FLAT)/bet_top.spef: $(COMPACT_TOP)/6_final.odb scripts/level_parasitics.tcl scripts/level_extract.tcl
+	$(call level_views,flow/bet_top/setup.tcl,$<,$(COMPACT_FLAT)/bet_top,$(COMPACT_LOGS)/flat_bet_top.log,DERIVATIVE=compact KIT_DIR=$(KIT_UPDATE))
+
+$(COMPACT_FLAT)/bet_part.v: $(COMPACT_FLAT)/bet_part.spef ;
+$(COMPACT_FLAT)/bet_top.v: $(COMPACT_FLAT)/bet_top.spef ;
+
+compact-flat: $(COMPACT_FLAT)/bet_part.spef $(COMPACT_FLAT)/bet_top.spef scripts/flat_timing.tcl
+	$(call flat_timing,$(COMPACT_FLAT),$(COMPACT_LOGS),DERIVATIVE=compact FLAT_KIT_DIR=$(KIT_UPDATE))
+
+compact-scan: $(COMPACT_FLAT)/bet_top.v $(COMPACT_FLAT)/bet_part.v tools/bet_top_scan.sh scripts/bet_top_scan_tb.sv sim/fakeregfile_128x64.v
+	FLOW_HOME=$(FLOW_HOME) tools/bet_top_scan.sh $(COMPACT_FLAT)/bet_top.v $(COMPACT_FLAT)/bet_part.v $(COMPACT_TOP)/scan \
+	  > $(COMPACT_LOGS)/scan.log 2>&1
+	grep -E '^chain|^SCAN' $(COMPACT_LOGS)/scan.log
+
+reset-x-compact: $(COMPACT_TOP)/6_final.v $(COMPACT_PART)/6_final.v
+	RESET_X_BUILD=build/reset_x_compact tools/reset_x.sh $^
+
+# the compact top's own views, from the sign-off extraction of its layout
+compact-top-views: $(COMPACT_FLAT)/bet_top.spef
+	$(MAKE) bet_top-own-views $(COMPACT_TOP_VARS)
