@@ -349,3 +349,151 @@ Findings of the grade's reading
      - The interface specification states the interval's time at both
        clocks. Chain-end budgets are 40% of each mode's own period.
      - The sdc check of both grade levels.
+
+Compact derivative at 70% utilization
+-------------------------------------
+
+The derivative's plan came with five findings (C1 to C5). Its architecture
+changes were then read by a reader given only the requirements and the plan.
+That reading began before the first compact floorplan and came back once the
+partition had first been routed, so its findings were answered on the runs
+that followed. Figures come from the derivative's runs at 1,250 ps (run
+record "Compact derivative at 70% utilization").
+
+Plan findings
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - Two bank rows with their registers to the south can't be routed: all
+       1,176 bank nets would cross the lower row's south edge on M3 and M5.
+     - high
+     - Not needed. The single north row routed, so neither two-row form was
+       built; a second row would take the strip between the rows.
+     - Global route of the compact partition after the trial tree, with the
+       overflow by region and the congestion map (final overflow 0), and its
+       detailed route (no marker).
+   * - C2
+     - The single row was to be judged before its mouths hold the SRAM leaf
+       drivers and the hold buffers.
+     - high
+     - Fixed. The row was judged at the route stage's global route after the
+       clock stage, which built the tree, the 16 leaf drivers and hold repair
+       at every corner (1,440 hold buffers on 639 bank input nets).
+     - Overflow by round and region before and after the tree, and the hold
+       buffer count, in the run record.
+   * - C3
+     - The spine's headroom was overstated.
+     - low
+     - The spine stays at 27 um; the top is 343.062 by 268.650 um (92,163
+       um2).
+     - Sign-off's goal on die area at the compact top.
+   * - C4
+     - The outline's ratio was left unclear.
+     - low
+     - Fixed. The outline, margins included, is 1:1.5: 79.218 by 118.800 um
+       (9,411 um2). The floorplan check reads the outline's ratio for the
+       derivative.
+     - Floorplan and utilization checks of the compact partition (70.1%).
+   * - C5
+     - The drop was scaled by the die's area, not the logic's, and the early
+       grid analysis could not tell one grid from another.
+     - medium
+     - Fixed. The analysis takes each partition's current at its pin
+       middles as sign-off does and reads two grids that differ (three and
+       two M9 straps, 40 and 30 um). The pitch was chosen at 35 um from the
+       compact top placed at 30, 35, 40 and 45 um.
+     - Run records "Early grid analysis" and "Compact derivative at 70%
+       utilization"; sign-off ir at both compact levels and the IR split
+       check.
+
+Findings of the derivative's reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R1
+     - The plan's release 1.0 figures cannot be derived from the plan and
+       requirements, and its Floorplan section gives smaller ones.
+     - medium
+     - The derivative's outline is derived from its own first synthesis, not
+       from the plan's figures. Release 1.0's as-built outline and die are in
+       the specification's Floorplan section and the run records.
+     - Floorplan log and utilization check of the compact partition.
+   * - R2
+     - The partition's goal leaves about 0.8% of headroom over the plan's
+       outline, and the area may come out larger after a new synthesis.
+     - medium
+     - The outline is taken at 70% of the first synthesis's area: 9,411 um2,
+       189 um2 under the goal.
+     - Sign-off's goal on die area, utilization check.
+   * - R3
+     - The spine would be over 70% full at 27 um.
+     - medium
+     - Read at placement: about 5,930 um2 of the top's cells in a 27 by 343
+       um spine, about 64%. The global route closed with no overflow, so the
+       spine was not grown.
+     - Top placement and global route in the run record.
+   * - R4
+     - The 7 um strip between two bank rows is not sized for the bank
+       registers, read multiplexer, hold buffers and leaf drivers.
+     - medium
+     - Not applicable: the single row routed and no strip was built.
+     - Global route of the single row.
+   * - R5
+     - The compact limits start from the base levels', which use the
+       installed kit.
+     - medium
+     - The compact configurations take the updated kit's Liberty and scaled
+       extraction rules as their corners, with the banned cells dont-use, and
+       freeze nothing; the 70% is held by the project's own check.
+     - No banned instance in either compact layout; utilization check.
+   * - R6
+     - The requirements give 54% starting utilization.
+     - medium
+     - The 70% and the outline goals belong to the derivative, whose locked
+       limits carry them; release 1.0's levels keep 54%.
+     - Lock check of every level.
+   * - R7
+     - At 35 um the top's drop would leave 0.04 to 0.11 points under the
+       1.8% share, and only VSS was estimated.
+     - medium
+     - Both rails were read at four pitches. At 35 um the analysis reads
+       1.448% and 1.439%.
+     - Early grid analysis in the run record; sign-off ir at the compact
+       top.
+   * - R8
+     - The pads' clearance at 33 to 35 um is not stated.
+     - low
+     - Open. The feed points put the two rails' 16 um pads 17.5 um apart
+       along a row, 1.5 um between pads; the chip's bump rules are not
+       given, and a staggered map was not analysed.
+     - None.
+   * - R9
+     - The single-row trial has no pass criterion.
+     - low
+     - The criterion was no overflow in the final global route, then no
+       marker after detailed routing.
+     - Global route and detailed route of the compact partition.
+   * - R10
+     - No timing margin is derived for the denser partition.
+     - low
+     - The loop and bank paths were read at the first placement (bank write
+       registers +109.3 ps, write stage +177.4 ps), so the grade's prefix
+       adders were not taken.
+     - ``make compact-paths``; sign-off slack at both compact levels.

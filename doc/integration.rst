@@ -224,3 +224,38 @@ three straps of each rail under every bump column where the 800 MHz sets
 have two, on the same bumps, so the chip's bump array is unchanged.
 ``make handoff-check`` reads the grade's set back as it does the others.
 
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative is a fourth set, ``build/handoff/compact``, for a
+cost-reduced chip on the updated kit at 800 MHz. Module, port, mode and clock
+names, the ports' edges and their order along each edge, and the timing at
+the ports are those of the 800 MHz sets, and the same constraint files serve
+it. It does not drop into their place, since its die and bump map are its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz sets
+     - Compact derivative
+   * - Die
+     - 388.692 by 299.970 um
+     - 343.062 by 268.650 um
+   * - Partition outline
+     - 90.288 by 134.460 um
+     - 79.218 by 118.800 um
+   * - Bump pitch per rail, M9 straps under each bump column
+     - 40 um, two
+     - 35 um, three
+   * - Partition views
+     - the layout tool's extraction
+     - sign-off's extraction
+
+The report ports lie along the north edge over the width of each column's
+partitions, and the west edge holds the APB, dump, scan, reset and clock
+pins in release 1.0's order between the heights that the smaller die gives
+them. ``make handoff-check`` reads the compact set back as it does the
+others.

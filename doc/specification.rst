@@ -600,6 +600,62 @@ buffers and clock slew, channels, the drop's split, the strip, the top's
 pins, outline and partitions against release 1.0's, flat timing in both modes
 at every corner, scan shift through all 19 chains, and the four-state reset.
 
+Compact derivative at 70% utilization
+-------------------------------------
+
+The compact derivative is the 800 MHz block on a smaller die. It has the
+function, ports, modes, clock names and port prefixes of release 1.0, and it
+is a new implementation of both levels on the updated kit from synthesis on,
+with the banned cells dont-use throughout, at 1,250 ps and from release 1.0's
+RTL without the grade's define. The levels are ``bet_part_compact`` and
+``bet_top_compact``, built by ``make compact-part`` and ``make compact-top``
+with the settings ``DERIVATIVE=compact`` into ``build/bet_part_compact`` and
+``build/bet_top_compact``. Every release 1.0 target holds as an absolute
+figure, and the locked limits add the outline goals of at most 9,600 um2 for
+the partition and 95,000 um2 for the top.
+
+The first synthesis on the updated kit gives 4,051.5 um2 of cells, with the
+flops counted at the size of their scan twins, and 2,247.2 um2 of SRAM, so
+6,298.7 um2 in all. At 70% this needs a core of 8,998 um2. The outline, not
+only the core, is 1:1.5, so with the margins of 1.08 um the outline width
+*w* solves (*w* - 2.16)(1.5 *w* - 2.16) = 8,998, which gives *w* = 79.2 um.
+On the site and row grids the core is 77.058 by 116.640 um (1,427 sites by
+432 rows, 8,988 um2), and the outline 79.218 by 118.800 um (9,411 um2, a ratio
+of 1.4997). The utilization check reads 70.1% at the floorplan.
+
+The eight banks keep one row along the north edge. They take 66.88 um of the
+core width, which leaves pin channels of 2.42 to 2.47 um between the banks of
+a pair, and the pairs stand about 0.1 um apart. The core's M5 straps cannot
+pass between the pairs, so one M5 strap runs down the middle of each channel,
+VDD and VSS in turn, and joins the straps over the banks to the rest of the
+grid. A pair of straps would stand in the banks' halos. The single row was
+judged at a global route after a trial clock tree and hold repair at every
+corner (run record "Compact derivative at 70% utilization").
+
+The router reaches cell pins by vias from M2 and draws no M1 at either level.
+An M1 jog of its own across a cell pin can leave the metal over the cell's V0
+wider than the V0, which the layout deck flags and the technology LEF does
+not describe.
+
+The top keeps release 1.0's strips, channels and 27 um spine around the
+smaller partitions: 343.062 by 268.650 um (92,163 um2), with channels of
+6.03 um. The dump port's registers are fenced in the west strip as in the
+grade.
+
+The die has its own bump map. Each rail's bumps stand 35 um apart, with three
+M9 straps of the rail under every bump column, at its centre and 6 um either
+side. The pitch was chosen by the early grid analysis of the placed top at
+30, 35, 40 and 45 um. ``make compact-power-sources`` writes the feed points
+for sign-off.
+
+``make compact-checks`` holds the compact layouts to the specification's own
+targets: starting utilization against 70%, the outline's ratio, SLVT share,
+banned cells, the bank pins' hold buffers and clock slew, channels, the
+drop's split, the dump registers in the west strip, the top's pins on their
+edges in release 1.0's order, flat timing in both modes at every corner,
+scan shift through all 19 chains, and the four-state reset. Release 1.0's
+outline, partition places and pin positions do not apply to the derivative.
+
 Verification
 ------------
 

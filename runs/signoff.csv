@@ -25,6 +25,19 @@ bet_part_900,setup_slack_ns,0.071612
 bet_part_900,synth_cells,24906
 bet_part_900,timed_endpoints,24376
 bet_part_900,wire_length_um,217065
+bet_part_compact,bench_partition_burst_rate,1.022
+bet_part_compact,cell_area_um2,4487.37
+bet_part_compact,core_area_um2,6304.11
+bet_part_compact,die_area_um2,9411.1
+bet_part_compact,excepted_endpoints,0
+bet_part_compact,exceptions,4
+bet_part_compact,hold_slack_ns,0.007096
+bet_part_compact,period_ns,1.25
+bet_part_compact,power_mw,58.7931
+bet_part_compact,setup_slack_ns,0.0856
+bet_part_compact,synth_cells,23529
+bet_part_compact,timed_endpoints,24376
+bet_part_compact,wire_length_um,211960
 bet_part_eco,bench_partition_burst_rate,1.022
 bet_part_eco,cell_area_um2,4511.01
 bet_part_eco,core_area_um2,8589.84
