@@ -393,7 +393,7 @@ Plan findings
    * - C3
      - The spine's headroom was overstated.
      - low
-     - The spine stays at 27 um; the top is 343.062 by 268.650 um (92,163
+     - The spine stays at 27 um; the top is 343.062 by 268.650 um (92,164
        um2).
      - Sign-off's goal on die area at the compact top.
    * - C4

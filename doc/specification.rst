@@ -638,7 +638,7 @@ wider than the V0, which the layout deck flags and the technology LEF does
 not describe.
 
 The top keeps release 1.0's strips, channels and 27 um spine around the
-smaller partitions: 343.062 by 268.650 um (92,163 um2), with channels of
+smaller partitions: 343.062 by 268.650 um (92,164 um2), with channels of
 6.03 um. The dump port's registers are fenced in the west strip as in the
 grade.
 

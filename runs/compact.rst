@@ -157,7 +157,7 @@ the grade top.
 Top
 ---
 
-The top came out at 343.062 by 268.650 um (92,163 um2) with channels of
+The top came out at 343.062 by 268.650 um (92,164 um2) with channels of
 6.03 um and the 27 um spine, whose standard cells (about 5,930 um2) fill about
 64% of it. Its global route closed from 15,307 tracks of first-route
 overflow in five rounds (tightest gcell 110%, 0.7% of the die over 100%), and

@@ -79,6 +79,20 @@ bet_top_900,setup_slack_ns,0.06391
 bet_top_900,synth_cells,30305
 bet_top_900,timed_endpoints,40066
 bet_top_900,wire_length_um,454800
+bet_top_compact,bench_partition_burst_rate,1.022
+bet_top_compact,cell_area_um2,6686.42
+bet_top_compact,core_area_um2,91978.4
+bet_top_compact,die_area_um2,92163.6
+bet_top_compact,excepted_endpoints,6254
+bet_top_compact,exceptions,15
+bet_top_compact,hold_slack_ns,0.009586
+bet_top_compact,max_delays_ns,11.06
+bet_top_compact,period_ns,1.25
+bet_top_compact,power_mw,481.302
+bet_top_compact,setup_slack_ns,0.079626
+bet_top_compact,synth_cells,30323
+bet_top_compact,timed_endpoints,40172
+bet_top_compact,wire_length_um,433722
 bet_top_eco,bench_partition_burst_rate,1.022
 bet_top_eco,cell_area_um2,6508.66
 bet_top_eco,core_area_um2,116386

@@ -12,7 +12,9 @@ smallest-drive SLVT cells and the AOI and OAI gates of more than four inputs
 and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. A faster
 speed grade, `bet_part_900` and `bet_top_900`, implements both levels again on
 the updated kit for a 900 MHz core clock, as a drop-in for the 800 MHz
-release.
+release. A compact derivative, `bet_part_compact` and `bet_top_compact`,
+implements the 800 MHz block again on the updated kit at 70% starting
+utilization, on a die 21% smaller.
 
 ![The ECO top: eight partitions in two rows around the spine](runs/bet_top_eco.png)
 
@@ -87,6 +89,51 @@ in the west strip beside its pins, the top's leaves are aimed 15 ps ahead of
 the partitions' registers, and each bump column has three M9 straps of its
 rail in place of two.
 
+## Compact derivative at 70% utilization
+
+The derivative (`bet_part_compact`, `bet_top_compact`) is built from
+synthesis on the updated kit at 1,250 ps, from release 1.0's RTL, with the
+partition's core sized at 70% of its first synthesis and a 1:1.5 outline.
+Its figures come from the runs named in the last column, on commit c91d71a
+for the layouts (run record "Compact derivative at 70% utilization"); the
+release 1.0 ECO columns are the figures above.
+
+| Target | Limit | Partition compact | Top compact | Partition ECO | Top ECO | Run |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | PASS, 29 checks | PASS | PASS | `signoff run`, whole, `--record` |
+| Die area | partition at most 9,600 um2, top 95,000 um2 | 9,411 um2 (79.218 x 118.800 um) | 92,164 um2 (343.062 x 268.650 um) | 12,140 um2 | 116,596 um2 | sign-off goals |
+| Setup, SS | 1,250 ps period | +85.6 ps | +79.6 ps | +25.7 ps | +31.6 ps | sign-off slack |
+| Hold, FF | 0 | +7.1 ps | +9.6 ps | +6.2 ps | +6.9 ps | sign-off slack |
+| Flat setup, slow / hold, fast, both modes | 0 | | +77.3 / +7.5 ps; shift +194.1 / +7.5 ps | | +25.3 / +6.2 ps | flat timing script (`compact-flat`) |
+| Clock insertion, flat, slow / typical / fast | at most 595 ps | | 535.9 / 404.8 / 335.9 ps | | 576.1 / 438.4 / 365.0 ps | flat timing script |
+| Clock skew, flat, slow / typical / fast | within 100 ps | | 39.4 / 24.4 / 21.8 ps | | 36.2 / 23.3 / 25.4 ps | flat timing script |
+| Utilization at floorplan | 70% | 70.1% | | 53.9% | | utilization check |
+| Outline ratio | 1:1.5 | 1:1.4997 | | | | floorplan check |
+| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.285 / 0.322% | 1.551 / 1.548%; sums 1.836 / 1.870% | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
+| Bump pitch per rail | 30 to 50 um | | 35 um, three M9 straps a column | | 40 um, two | early grid analysis |
+| Power | 2 mW per SRAM | 58.8 mW | 481.3 mW | 58.8 mW | 481.5 mW | sign-off power |
+| Banned instances | none | 0 | 0 | 0 | 0 | banned-cell count |
+| SLVT share | at most 25% per level | 0.1% | 0% | 0.1% | 0% | SLVT check |
+| Channels between partitions | at most 10 um | | 6.03 um | | 6.48 um | channel check |
+| Top pins | release 1.0's edges and order | | equal | | equal | pin order check |
+| Dump registers in the west strip | all 74 | | all 74 | | | strip check |
+| Throughput in a burst | 1.0 report a cycle | 1.022 | 1.022 | 1.022 | 1.022 | bench `+test=workload` |
+| Mutants caught, own bench | 85%, control 70% | 86.7%, 85% | 96.7%, 80% | 86.7%, 85% | 96.7%, 80% | sign-off mutants |
+| Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
+| Hand-off read-back | within 15 ps of flat | | 2.4 ps at most | | | `make handoff-check` |
+
+![The compact top](runs/bet_top_compact.png)
+
+The eight banks keep one row along the partition's north edge, with pin
+channels of about 2.4 um. It was judged at a global route after a trial
+clock tree and hold repair, which closed with no overflow, and the partition
+then routed with no marker, so the two-row arrangement was not built. One M5
+strap down each channel joins the grid over the banks to the rest. The router
+draws no M1 at either compact level. The top keeps release 1.0's strips and
+27 um spine, and its bump pitch of 35 um per rail was chosen by the early
+grid analysis, which now reads the partitions' current where sign-off does
+and tells one grid from another (run record "Early grid analysis").
+
 ## Status
 
 **Release 1.1: the 900 MHz grade, commit 2791a5f.** The grade's figures
@@ -145,16 +192,19 @@ Open and known weaknesses:
   that it found (V0.M1.AUX.3, a router M1 wire along a cell pin) was mended
   by routing that net again; markers of that kind in windows that it did not
   draw are not excluded.
-- The grade's grid was judged by sign-off alone. The early grid analysis
-  feeds each bump as a square over all its straps and reads the same drop
-  with two M9 straps and with three, and the pair grid was not signed off at
-  the grade's power, so the 1.84% that the plan expects without the change
-  was not measured.
-- CI took 1,844 s and 1,753 s in its two trials with the grade (the second
-  on commit 2791a5f, rc 0), on a machine loaded by sign-off runs, over the
-  20 minutes aimed at. It places the grade's
-  partition and runs its early sign-off, but does not place the grade's top,
-  so the top's grade constraints are judged only by the whole sign-off.
+- The grade's grid was judged by sign-off alone, and the pair grid was not
+  signed off at the grade's power. The early grid analysis now tells grids
+  apart (run record "Early grid analysis") and reads the grade's third M9
+  strap as about 2% of the top's drop, so the 1.84% that the plan expected
+  without it is not borne out; the grade's layouts are kept as released.
+- Release 1.1's route stage mends its layout-deck marker by routing again a
+  net that synthesis named (`_21675_`), which holds for that netlist only. The
+  compact derivative routes from M2, so its router draws no M1 and no such
+  mend is needed.
+- CI runs its parts side by side within 15 cores, with the early sign-off of
+  all eight levels. Its one trial on a clean clone took 1,091 s while a
+  whole sign-off ran beside it (load about 18); a trial on a quiet machine is
+  still to be recorded.
 - The grade's surviving mutants (top 1 of 30 and 4 of 20 control ones;
   partition 3 of 30 and 1 of 20) are the same mutants, on the same lines and
   instances, as release 1.0's ECO runs, studied in the run record "Partition
@@ -185,13 +235,13 @@ Open and known weaknesses:
 
 The flow is driven by make from a clean checkout, with the installed tools
 only. `make ci` is the test command: it runs the reference model's unit
-tests, the testbench, the sign-off command's function checks at both levels,
-the partition's flow through global placement with its equivalence proof, the
-early sign-off runs of both levels and the floorplan check, and for the
-grade sign-off's bench checks on its RTL, its partition's placement with the
-equivalence proof, the floorplan check and the early sign-off run, and the
-freshness of its feed points. `.ci/run` installs what the tests import and
-calls it.
+tests, the testbench, the four-state reset check, sign-off's bench checks at
+four configurations and its mutants at both release 1.0 levels, the
+placements of every level but the ECOs with their equivalence proofs,
+floorplan checks and feed-point freshness checks, and the early sign-off run
+of all eight levels, the ECO levels on their netlists. `scripts/run_parts.sh`
+runs these parts side by side within the machine's cores, each at a pinned
+thread count. `.ci/run` installs what the tests import and calls it.
 
 | Target | What it builds |
 |---|---|
@@ -200,16 +250,18 @@ calls it.
 | `make kit-update` | the updated kit under `build/kit_update` |
 | `make eco` | the ECO of both levels on their frozen routed databases, under `build/bet_part_eco` and `build/bet_top_eco` |
 | `make own-checks`, `make eco-checks` | the project's own checks of the frozen and the ECO layouts |
-| `make signoff` | every level from a clean checkout to GDS, ECOs and grade included, the sign-off command on all six configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make signoff` | every level from a clean checkout to GDS, ECOs, grade and derivative included, the sign-off command on all eight configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
 | `make grade-part`, `make grade-top` | the 900 MHz grade's levels under `build/bet_part_900` and `build/bet_top_900` |
 | `make grade-checks`, `make grade-paths` | the project's own checks of the grade's layouts, and its worst paths by group |
-| `make handoff`, `make handoff-check` | the frozen, ECO and grade hand-off sets under `build/handoff`, and their read-back |
+| `make compact-part`, `make compact-top` | the compact derivative's levels under `build/bet_part_compact` and `build/bet_top_compact` |
+| `make compact-checks`, `make compact-paths`, `make compact-pitch-study` | the project's own checks of the compact layouts, their worst paths by group, and the bump pitch study |
+| `make handoff`, `make handoff-check` | the frozen, ECO, grade and compact hand-off sets under `build/handoff`, and their read-back |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
 not contain: `signoff run signoff/NAME.toml` for `bet_part`, `bet_top`,
-`bet_part_eco`, `bet_top_eco`, `bet_part_900` and `bet_top_900`, in that
-order. Only SIGNOFF PASS is signed
+`bet_part_eco`, `bet_top_eco`, `bet_part_900`, `bet_top_900`,
+`bet_part_compact` and `bet_top_compact`, in that order. Only SIGNOFF PASS is signed
 off. Open items stand in `signoff/pending` with their figures; it is empty.
 
 The synthesis, layout, simulation and equivalence tools, their versions and
