@@ -198,7 +198,57 @@ check passed.
 Sign-off
 --------
 
-Not yet run to the end.
+Whole runs, recorded with ``--record``, on the layouts of commit c91d71a
+(partition with ``-j 6``, top with ``-j 8``)::
+
+    SIGNOFF PASS bet_part_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 906 s
+            drop/VDD 0.28514 % (at most 0.7), 2 mV at g_bank[0].u_bank.u_sram.u_regfile (5.324, 100.776)
+            drop/VSS 0.322 % (at most 0.7), 2.25 mV at g_bank[0].u_bank.u_sram.u_regfile_rclk_driver (9.882, 82.62)
+    PASS  drc          3 of 3 items passed, 988 s
+            note: the deck ran on 36 of the die's 96 windows; --seed draws others
+    SIGNOFF PASS bet_top_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  power        4 of 4 items passed, 518 s
+            note: each bet_part counts with the 58.79 mW of its own run
+    PASS  drc          3 of 3 items passed, 1646 s
+            note: the deck ran on 189 of the die's 945 windows; --seed draws others
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, SS / hold, FF
+     - +85.6 / +7.1 ps
+     - +79.6 / +9.6 ps
+   * - Static drop, VDD / VSS
+     - 0.285 / 0.322%
+     - 1.551 / 1.548%
+   * - Power
+     - 58.8 mW
+     - 481.3 mW
+   * - Die area
+     - 9,411.1 um2
+     - 92,163.6 um2
+   * - Mutants caught, all / control
+     - 86.7% / 85%
+     - 96.7% / 80%
+   * - M1 wire
+     - 0 um
+     - 0 um
+
+The drops add to 1.836% on VDD and 1.870% on VSS (IR split check). At the top
+sign-off read 1.55% where the early grid analysis read 1.45%; the analysis
+took 51.7 mW a partition from the flow against sign-off's 58.79 mW, and at
+equal power it would read about 1.65%, 0.1 points above sign-off as on the
+grade top. The surviving mutants are release 1.0's, by number and line
+(partition 7, 21, 26 and control 106; top 20 and control 95, 99, 102, 106),
+studied in the run record "Partition mutants".
+
+``make handoff`` wrote the compact set from sign-off's extraction, and its
+read-back agreed with the flat timing within 2.4 ps at every corner (slow
++79.6 / +26.0 ps against +77.3 / +23.6 ps flat).
 
 Not checked
 -----------

@@ -274,6 +274,102 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Release 1.1 run
+   * - 22
+     - c91d71a
+     - partition compact
+     - synthesis, placement
+     - +93.7
+     - 0
+     - 
+     - 
+     - 
+     - 25,179
+     - 4,240
+     - Compact derivative at 70% utilization
+   * - 23
+     - c91d71a
+     - partition compact
+     - trial tree and hold repair, global route
+     - +73.0
+     - 0
+     - +6.3
+     - 0 final (211 in the first extra round)
+     - 
+     - 
+     - 
+     - Compact derivative at 70% utilization
+   * - 24
+     - c91d71a
+     - partition compact
+     - detailed route from M1, then from M2
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - Compact derivative at 70% utilization
+   * - 25
+     - c91d71a
+     - top compact
+     - placement at 30, 35, 40 and 45 um bump pitch, early grid analysis
+     - +104.3
+     - 0
+     - +55.8
+     - 
+     - 
+     - 35,504
+     - 5,933
+     - Compact derivative at 70% utilization
+   * - 26
+     - c91d71a
+     - top compact
+     - routed
+     - +81.0
+     - 0
+     - +11.4
+     - 0 final
+     - 0
+     - 
+     - 
+     - Compact derivative at 70% utilization
+   * - 27
+     - c91d71a
+     - partition compact
+     - whole sign-off
+     - +85.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 23,529
+     - 4,487
+     - Compact derivative at 70% utilization
+   * - 28
+     - c91d71a
+     - top compact
+     - whole sign-off
+     - +79.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 44,765
+     - 6,686
+     - Compact derivative at 70% utilization
+   * - 29
+     - fc2fc9f
+     - all levels
+     - CI on a clean clone, beside a whole sign-off, 1,091 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Compact derivative at 70% utilization
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),
