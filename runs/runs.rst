@@ -369,7 +369,19 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - 
-     - Compact derivative at 70% utilization
+     - Continuous integration in parts
+   * - 30
+     - be1ad3f
+     - all levels
+     - CI on a clean clone, nothing else running, 856 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Continuous integration in parts
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -1,0 +1,74 @@
+Continuous integration in parts
+===============================
+
+CI had grown to 1,753 s and 1,844 s with the grade, run as one sequence, and
+it ran no early sign-off on ``bet_part_eco``, ``bet_top_eco`` or
+``bet_top_900``. Most of its time was the top's mutants (802 s) and the
+partition's (301 s), each alone on the machine.
+
+``make ci`` now hands ``scripts/run_parts.sh`` a list of parts, each a make
+of its own with its thread count pinned (``-j`` for the sign-off command,
+``THREADS`` for the layout steps; the top's layout steps take four). A part
+starts once the parts it waits for have passed and its cores are free within
+15, and a part whose prerequisite failed is counted as failed. Every
+sign-off run must end with SIGNOFF PARTIAL. The early run of each of the
+eight levels goes on its placed layout, or for the ECO levels, which CI does
+not build, on release 1.0's netlists that their configurations name.
+
+The top's mutants bound the run: their first step takes about 470 s on one
+core whatever ``-j``, and at ``-j 4`` they took 1,068 s, at ``-j 6`` 967 s
+with the rest beside them. Six cores went to them, three to the partition's
+mutants and to each bench part, two to each early run.
+
+Trials
+------
+
+Each trial ran ``.ci/run`` in a fresh clone with an empty environment
+(``env -i`` with ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and an empty
+``HOME``). The lock check is not applicable in such a clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Machine
+     - Result
+     - Time
+   * - b8da67d with the CI files of fc2fc9f
+     - a whole sign-off beside it, load about 18
+     - 22 of 22 parts passed, rc 0
+     - 1,091 s
+   * - be1ad3f
+     - nothing else running, load 1.2 at the start
+     - 22 of 22 parts passed, rc 0
+     - 856 s
+
+On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
+856 s``) the parts took::
+
+    ci-mutants-bet_top           passed       6 855
+    ci-mutants-bet_part          passed       3 406
+    ci-compact-top               passed       4 136
+    ci-grade-top                 passed       4 122
+    ci-early-bet_part            passed       2 180
+    ci-early-bet_part_compact    passed       2 170
+    ci-early-bet_part_900        passed       2 165
+    ci-early-bet_top_compact     passed       2 150
+    ci-early-bet_top             passed       2 141
+    ci-early-bet_top_900         passed       2 133
+    ci-early-bet_part_eco        passed       2 83
+    ci-early-bet_top_eco         passed       2 80
+    ci-tests                     passed       3 95
+    ci: 22 passed, 0 failed
+
+and every early run ended with SIGNOFF PARTIAL (four checks passed, three on
+the netlists, where placement is not applicable).
+
+The runner was seen to fail on a part that fails and on the part that waits
+for it::
+
+    19:07:58 no-such-target FAILED with exit 2 after 0 s
+    19:07:58 check-compact-power-sources skipped: no-such-target did not pass
+    ci: 0 passed, 2 failed
+
+with exit status 1. No trial ran with a failing check of the project.

@@ -164,6 +164,10 @@ applicable in such a clone, which has no copy of the locked limits beside
 it; it passes in the recorded runs.
 
 Closed:
+- CI runs its parts side by side within 15 cores, with the early sign-off of
+  all eight levels, and took 856 s on a clean clone of be1ad3f with an empty
+  HOME and nothing else running (run record "Continuous integration in
+  parts").
 - The 900 MHz grade: both levels signed off at 1,111 ps on the updated kit,
   as a drop-in (outline, partition places, top pins and their order as
   release 1.0's), with every own check passing and its hand-off set read
@@ -201,10 +205,6 @@ Open and known weaknesses:
   net that synthesis named (`_21675_`), which holds for that netlist only. The
   compact derivative routes from M2, so its router draws no M1 and no such
   mend is needed.
-- CI runs its parts side by side within 15 cores, with the early sign-off of
-  all eight levels. Its one trial on a clean clone took 1,091 s while a
-  whole sign-off ran beside it (load about 18); a trial on a quiet machine is
-  still to be recorded.
 - The grade's surviving mutants (top 1 of 30 and 4 of 20 control ones;
   partition 3 of 30 and 1 of 20) are the same mutants, on the same lines and
   instances, as release 1.0's ECO runs, studied in the run record "Partition
