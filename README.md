@@ -164,6 +164,12 @@ applicable in such a clone, which has no copy of the locked limits beside
 it; it passes in the recorded runs.
 
 Closed:
+- The compact derivative: both levels signed off at 1,250 ps on the updated
+  kit at 70.1% starting utilization, on outlines of 9,411 and 92,164 um2,
+  with every own check passing and its hand-off set read back within 2.4 ps
+  of the flat timing (run record "Compact derivative at 70% utilization").
+- The early grid analysis reads each partition's current where sign-off
+  does and tells one grid from another (run record "Early grid analysis").
 - CI runs its parts side by side within 15 cores, with the early sign-off of
   all eight levels, and took 856 s on a clean clone of be1ad3f with an empty
   HOME and nothing else running (run record "Continuous integration in
@@ -191,6 +197,19 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
+- The compact derivative's bump map puts the two rails' 16 um pads 17.5 um
+  apart along a row at its 35 um pitch, 1.5 um between pads. The chip's bump
+  rules are not given, and a staggered map was not analysed.
+- The compact partition's two-row bank arrangement was not built, since the
+  single row routed; the global route of the single row passed through
+  overflow over the banks in its early rounds before it closed.
+- The compact levels' layout deck also ran on a sample of windows: 189 of
+  the top's 945 and 36 of the partition's 96.
+- The early grid analysis reads 0.04 to 0.1 points from sign-off at equal
+  power, and it takes the partitions' power from the flow, not from their
+  sign-off runs.
+- CI's part runner was seen failing on a failing part, but no trial ran with
+  a failing check of the project.
 - The grade's layout deck runs on a sample of windows, as the release's
   does: 234 of the top's 1,170 and 36 of the partition's 140. The one marker
   that it found (V0.M1.AUX.3, a router M1 wire along a cell pin) was mended
