@@ -205,9 +205,9 @@ Open and known weaknesses:
   overflow over the banks in its early rounds before it closed.
 - The compact levels' layout deck also ran on a sample of windows: 189 of
   the top's 945 and 36 of the partition's 96.
-- The early grid analysis reads 0.04 to 0.1 points from sign-off at equal
-  power, and it takes the partitions' power from the flow, not from their
-  sign-off runs.
+- The early grid analysis read within 0.1 points of sign-off on the grade
+  and compact tops, and it takes the partitions' power from the flow, not
+  from their sign-off runs (51.7 mW against 58.79 mW a compact partition).
 - CI's part runner was seen failing on a failing part, but no trial ran with
   a failing check of the project.
 - The grade's layout deck runs on a sample of windows, as the release's
