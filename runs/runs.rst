@@ -382,6 +382,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Continuous integration in parts
+   * - 31
+     - 50b89b1
+     - all eight levels
+     - make signoff, clean clone
+     - as rows 7, 8, 10, 11, 19, 20, 27, 28
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - Release 1.2 run
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -136,6 +136,18 @@ and tells one grid from another (run record "Early grid analysis").
 
 ## Status
 
+**Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
+figures above come from its layouts of commit c91d71a, and both compact
+levels give SIGNOFF PASS in whole runs recorded with `--record`. The release
+run, `make signoff` in a fresh clone of the release commit 50b89b1 beside the
+locked limits, rebuilt all eight levels to GDS and gave SIGNOFF PASS for
+`bet_part` (29 checks), `bet_top` (30), `bet_part_eco` (30), `bet_top_eco`
+(31), `bet_part_900` (29), `bet_top_900` (31), `bet_part_compact` (29) and
+`bet_top_compact` (30), with every own check passing, in 167 minutes on 15
+cores (run record "Release 1.2 run"). Its eight DEFs are byte-identical to
+the recorded builds', and the six released levels' to release 1.1's release
+run's. Only documents and run records changed after the release commit.
+
 **Release 1.1: the 900 MHz grade, commit 2791a5f.** The grade's figures
 above come from commit c14186c (its partition's sign-off from 97a4a4a), and
 both grade levels give SIGNOFF PASS in whole runs recorded with `--record`.
