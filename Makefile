@@ -8,6 +8,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/bet_top.mk
 include ci.mk
+include revision.mk
+include spare.mk
+include bump.mk
 
 PART := bet_part
 PART_BUILD ?= build/$(PART)

@@ -1,0 +1,1 @@
+# staggered bump map

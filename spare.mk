@@ -1,0 +1,1 @@
+# spare cells
