@@ -38,7 +38,7 @@ $(BET_TOP_OWN_VIEWS)/bet_part.lef: $(BET_TOP_OWN_VIEWS)/bet_part.slow.lib
 # synthesis, with the partition as a black box timed by its slow view
 $(BET_TOP_BUILD)/1_synth.v: $(BET_TOP_RTL) $(BET_TOP_SDC) $(BET_TOP_SETUP) tools/bet_top_synth.tcl $(BET_PART_VIEWS)/bet_part.slow.lib
 	mkdir -p $(BET_TOP_LOGS)
-	$(BET_TOP_ENV) RTL_INCLUDE=rtl RTL_FILES="$(BET_TOP_RTL)" gatesyn tools/bet_top_synth.tcl > $(BET_TOP_LOGS)/1_synth.log 2>&1
+	$(BET_TOP_ENV) RTL_INCLUDE=$(RTL_DIR) RTL_FILES="$(BET_TOP_RTL)" gatesyn tools/bet_top_synth.tcl > $(BET_TOP_LOGS)/1_synth.log 2>&1
 
 # layout stages
 $(BET_TOP_BUILD)/2_floorplan.odb: $(BET_TOP_BUILD)/1_synth.v $(BET_PART_VIEWS)/bet_part.lef flow/bet_top/floorplan.tcl $(BET_TOP_SETUP)
