@@ -25,3 +25,15 @@ $(REVISION)/applied: $(REVISION_PATCHES) $(REVISION_SOURCES) scripts/changed_bea
 
 revision-beats: $(REVISION)/applied
 	cat $(REVISION)/changed_beats.txt
+
+# the revised RTL synthesized as release 1.0's was, for the metal-only levels'
+# equivalence; the top takes release 1.0's partition views as its black box
+REVISED_PART := build/$(PART)_revised
+REVISED_TOP := build/bet_top_revised
+REVISED_TOP_RTL := $(addprefix $(REVISION)/,$(BET_TOP_RTL))
+.PHONY: revised-synth
+
+revised-synth: $(REVISION)/applied
+	$(MAKE) synth PART_BUILD=$(REVISED_PART) RTL_DIR=$(REVISION)/rtl
+	$(MAKE) bet_top-synth BET_TOP_BUILD=$(REVISED_TOP) RTL_DIR=$(REVISION)/rtl BET_TOP_RTL="$(REVISED_TOP_RTL)" \
+	  BET_PART_VIEWS=$(PART_VIEWS)
