@@ -701,3 +701,134 @@ takes the reset synchronizers out of the path, so that ``rst_n`` and
    * - 18
      - ``apb_pclk``
      - the top's ``apb_pclk`` registers
+
+Revision in release 1.3
+-----------------------
+
+The sections above describe releases 1.0 to 1.2. The metal-only levels of
+release 1.3 (``bet_part_meco`` and ``bet_top_meco``) implement a revision of
+that behaviour with two changes: a sweep halves the peak syndrome weight, and
+the register ``DUMP_MASK`` selects the partitions that a dump streams.
+Everything that this section does not name is as released. With
+``DUMP_MASK`` at its reset value every port and register behaves exactly as
+in release 1.2, except that address 0x01C reads 0xFF.
+
+Peak syndrome weight
+~~~~~~~~~~~~~~~~~~~~
+
+The peak takes part in the halving like the accumulators. Its row of the
+table entry becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Update by a report
+     - Aging sweep
+     - Clear
+   * - 35:20
+     - Peak syndrome weight
+     - maximum of the stored and reported weight
+     - halved (shift right by one)
+     - zero
+
+The halving is part of the pending operation of an old epoch, so it applies
+wherever such an entry is read. A report halves the stored peak before it
+takes the maximum, a dump beat shows the halved peak, and the walker writes
+it back. The rules for a report and a sweep on one entry in Where requests
+meet now decide the peak as well: a report that counts after the halving
+stores the larger of the halved peak and its weight, and one that counts
+before it has its maximum halved. The worst-page lists and the merged list
+rank by accumulated corrected bits and do not change.
+
+Dump mask
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x01C
+     - ``DUMP_MASK``
+     - RW
+     - 0xFF
+     - 7:0 bit ``p`` selects partition ``p``; other bits read 0
+
+A ``DUMP`` streams only the selected partitions, in ascending order, each
+with its 1,024 entries from entry 0 to 1023, so the dump has 1,024 beats for
+each set bit of the mask. ``dump_tlast`` is high on one beat only, entry 1023
+of the highest selected partition. A partition that is not selected receives
+no ``dmp_req`` and spends no background slot on the dump. The dump passes
+from one selected partition to the next in the same cycles as it passed to
+the following partition in release 1.2, so the lowest selected partition
+starts as soon after the command as partition 0 did, and the bound of 100
+cycles on gaps between beats holds.
+
+``DUMP_MASK`` takes a write only while ``DUMP_BUSY`` is low, and ignores
+bits 31:8 of the write data. A write while
+``DUMP_BUSY`` is high, which includes a ``DUMP`` waiting for ``INIT_DONE``,
+is ignored and ends normally without ``apb_pslverr``. The mask therefore
+stays fixed from the ``DUMP`` command to the transfer of the last beat. A
+``DUMP`` written while the mask is zero is ignored: ``DUMP_BUSY`` stays low
+and no beat is sent.
+
+A register write takes effect at the ``clk`` edge that ends the cycle in
+which the core domain executes it. ``DUMP_BUSY`` is high through the cycle
+in which the beat with ``dump_tlast`` transfers and low from the next cycle.
+A ``DUMP_MASK`` write executed in the cycle of that transfer, or earlier, is
+ignored, and one executed in any later cycle takes effect. As seen at the
+ports, a write whose access starts (``apb_psel`` rises) after the last beat
+has transferred takes effect, one that completes before the last beat
+transfers is ignored, and for one that overlaps the transfer the outcome is
+free. Firmware that needs to know reads ``DUMP_MASK`` back, or writes it only
+after reading ``DUMP_BUSY`` low.
+
+``rst_n`` sets ``DUMP_MASK`` to 0xFF with the other ``clk`` registers.
+``apb_presetn`` alone leaves it, and a write in flight when ``apb_presetn``
+falls may or may not take effect, as for every register.
+
+The revision adds these outcomes to Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``DUMP_MASK`` write and a running or waiting dump
+     - The write is ignored. The dump runs with the mask that was set when
+       ``DUMP`` was written, and reads of ``DUMP_MASK`` return that mask.
+   * - ``DUMP_MASK`` write and the end of a dump
+     - Ignored when executed in the cycle in which the last beat transfers or
+       earlier, taken in any later cycle, as given above.
+   * - ``DUMP_MASK`` write and ``DUMP``
+     - The crossing executes APB accesses one at a time in their order. A
+       ``DUMP`` streams the partitions of the mask as it stands when the
+       ``DUMP`` write completes.
+   * - ``DUMP`` with the mask at zero
+     - Ignored. ``DUMP_BUSY`` stays low and no beat is sent.
+   * - ``DUMP`` while ``DUMP_BUSY`` is high
+     - Ignored, as released. The running dump keeps its mask.
+   * - ``rst_n`` during a dump
+     - The dump stops as Resets gives, with no ``dump_tlast``, and
+       ``DUMP_MASK`` returns to 0xFF.
+   * - Sweep or clear and a masked dump
+     - The dump goes on. Beats read after the epoch toggles show the halved
+       entry, peak included, or the zeroed entry.
+   * - ``DUMP_MASK`` and merge
+     - Independent. A merge always takes the lists of all eight partitions.
+
+Release detection
+~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 map no register at 0x01C, so it reads 0 there and writes
+are ignored. Release 1.3 reads 0xFF after reset, and reads 0 only after a
+write whose bits 7:0 are zero. While the mask is zero no dump can be busy, since a ``DUMP`` with
+a zero mask is ignored and the mask cannot change during a dump, so a write
+then always takes effect. Firmware therefore reads 0x01C, and on a read of 0
+writes 0xFF and reads it again. A value of 0xFF identifies release 1.3, and 0
+an earlier release. The ``ID`` register is the same in every release.

@@ -656,6 +656,112 @@ edges in release 1.0's order, flat timing in both modes at every corner,
 scan shift through all 19 chains, and the four-state reset. Release 1.0's
 outline, partition places and pin positions do not apply to the derivative.
 
+Metal-only revision in release 1.3
+----------------------------------
+
+Release 1.3 changes the function of the 800 MHz block in metal only, on the
+spare cells of the spare base levels. The metal-only levels ``bet_part_meco``
+and ``bet_top_meco`` implement the revision that the interface specification
+gives in its section "Revision in release 1.3". The released RTL stays as it
+is, so releases 1.0 to 1.2 keep building from it. The revision is a patch in
+``eco/`` that ``make revision`` applies to a copy of the RTL, the reference
+model, the testbench and the test cases.
+
+The revision has two purposes. The sweeps halved the accumulators and the
+read count but kept the peak syndrome weight, so a peak from long ago kept its
+entry at the head of firmware's refresh list. A sweep now halves the peak as well. A full dump
+is 8,192 beats, and the register ``DUMP_MASK`` lets firmware stream only the
+partitions that it needs, 1,024 beats for each.
+
+Peak decay
+~~~~~~~~~~
+
+Halving commutes with the maximum, since floor(max(a, b) / 2) equals
+max(floor(a / 2), floor(b / 2)). An entry's peak is therefore the largest
+weight reported to it, each divided by two for every sweep since its report
+and rounded down. Without new reports a peak *P* falls to floor(*P* / 2^n)
+after *n* sweeps, and the largest peak (65,535) reaches 0 after 16 sweeps,
+about 335 ms at an interval of 2^24 cycles at 800 MHz. The age field stops
+at 7, so it does not tell how far a peak has decayed.
+
+Partition
+~~~~~~~~~
+
+The add stage of ``bet_update`` converts a value on the old epoch before its
+own update, in each lane. The revision shifts bits 35:20 right by one in that
+conversion, as for the accumulators. Every value that reaches the
+add stage passes it: reports in the report lane, and the walker's write-back
+and the dump reads in the background lane. Forwarded values carry their tag,
+so each is converted once. The change lies outside the grade's define, so the
+grade's RTL would take it too, but the grade is not part of release 1.3.
+
+At gate level each converted peak bit *k* takes stored bit *k* + 1 in place
+of bit *k* when the entry is on the old epoch and the pending operation is a
+halving, 16 bits in each lane. The metal-only partition's patch is therefore
+about 32 two-input selects at the converted peak bits, ahead of the maximum
+and the background write data, with one select term per lane, and it leaves
+the fan-in cones of the registers alone.
+
+Top
+~~~
+
+``DUMP_MASK`` is eight flops named ``dump_mask`` in ``bet_regs``, reset to
+0xFF and loaded by a write while ``DUMP_BUSY`` is low. The ``DUMP`` command
+is gated with the OR of the mask. The dump sequence in ``bet_dump`` keeps its
+one-hot partition select, request, grant count and states, and three of its
+terms become combinational terms of the mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - Start
+     - partition 0
+     - lowest set bit of the mask (``mask_first``)
+   * - Advance
+     - the select shifted up by one
+     - lowest set mask bit above the select (``mask_next``, from
+       ``mask_above``)
+   * - Last partition, for the stop and for ``dump_tlast``
+     - bit 7 of the select
+     - no set mask bit above the select (``select_last``)
+
+With the mask at 0xFF the three terms equal the released ones for every
+one-hot select, and the select is one-hot whenever the sequence runs, so the
+released behaviour is kept cycle for cycle.
+
+Size
+~~~~
+
+The revised RTL was synthesized once with the script and settings of release
+1.0. The metal-only levels do not use these netlists for their layout, but
+the counts give the size of the new logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, release 1.0
+     - Cells, revised
+     - Registers, release 1.0
+     - Registers, revised
+   * - ``bet_part``
+     - 23,484
+     - 23,461
+     - 5,723
+     - 5,723
+   * - ``bet_top``
+     - 30,315
+     - 30,422
+     - 9,545
+     - 9,553
+
+The partition's change only rewires the conversion, and its synthesis comes
+to 23 cells fewer. The top gains its eight mask flops and about 100 cells of
+mask, decode and read logic.
+
 Verification
 ------------
 
