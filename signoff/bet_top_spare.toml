@@ -138,12 +138,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after the first placement, and their ends are tied low in the RTL"
 
-# the chip's micro-bumps as feed points: a 16 um pad over a pair of M9 straps
-# of its own rail, 40 um apart on each rail, in rows from the south bank strip
-# to the north one; points along both straps, end to end, stand for the metal
-# under each pad, and make power-sources writes them into the included file.
-# The east VDD column has a single strap, since its pair would cross the die's
-# edge.
+# the chip's micro-bumps as feed points, on the kit-update layout's M9 straps:
+# a 16 um pad over a pair of straps of its own rail, 40 um apart on each rail,
+# in a staggered map with no two pad centres closer than 24 um. VSS keeps the
+# released rows and VDD takes the rows between them and one at each die edge;
+# the east VDD column gets no pad, since it would overhang the die. make
+# spare-power-sources writes the points into the included file.
 [power]
 mode = "func"
 

@@ -30,21 +30,34 @@ foreach layer {M8 M9} {
 }
 
 # partitions
-# each takes its own cells' power and a fixed figure for each register file
+# each takes its own cells' power and a fixed figure for each register file,
+# or, where PARTITION_SIGNOFF_POWER names a file, the whole power that its
+# own sign-off run counts
 set partitions [macros_by_name]
 if {![llength $partitions]} {
   error "no partition placed in $::env(POWER_DB)"
 }
-set file [open $::env(PARTITION_POWER)]
-set partition_cells_mw [string trim [read $file]]
-close $file
-if {![string is double -strict $partition_cells_mw] || $partition_cells_mw <= 0} {
-  error "no partition power in $::env(PARTITION_POWER)"
+if {[info exists ::env(PARTITION_SIGNOFF_POWER)]} {
+  set file [open $::env(PARTITION_SIGNOFF_POWER)]
+  set partition_mw [string trim [read $file]]
+  close $file
+  if {![string is double -strict $partition_mw] || $partition_mw <= 0} {
+    error "no partition power in $::env(PARTITION_SIGNOFF_POWER)"
+  }
+  report_power
+  puts [format "power: each partition %.2f mW, from its sign-off run" $partition_mw]
+} else {
+  set file [open $::env(PARTITION_POWER)]
+  set partition_cells_mw [string trim [read $file]]
+  close $file
+  if {![string is double -strict $partition_cells_mw] || $partition_cells_mw <= 0} {
+    error "no partition power in $::env(PARTITION_POWER)"
+  }
+  set partition_mw [expr {$partition_cells_mw + $partition_srams * $sram_mw}]
+  report_power
+  puts [format "power: each partition %.1f mW, %.1f mW of cells and %d register files at %.2f mW" \
+    $partition_mw $partition_cells_mw $partition_srams $sram_mw]
 }
-set partition_mw [expr {$partition_cells_mw + $partition_srams * $sram_mw}]
-report_power
-puts [format "power: each partition %.1f mW, %.1f mW of cells and %d register files at %.2f mW" \
-  $partition_mw $partition_cells_mw $partition_srams $sram_mw]
 
 # partition loads
 # sign-off draws a partition's current from the middle of each of its supply
@@ -171,43 +184,79 @@ proc strap_centres {net_name layer} {
 # straps of one rail closer than half a bump pitch stand under one bump, and
 # the bump feeds them as sign-off does, through squares of the strap's width
 # laid end to end along each of them
-set offsets {}
-set half_span [expr {($bump_size - $upper_strap_width) / 2}]
-for {set offset [expr {-$half_span}]} {$offset <= $half_span + 1e-6} {set offset [expr {$offset + $upper_strap_width}]} {
-  lappend offsets $offset
-}
-set bump_count 0
-set file [open $power_dir/sources.toml w]
-foreach net {VDD VSS} volts [list $supply_volts 0.0] {
-  set columns {}
-  foreach x [strap_centres $net M9] {
-    if {[llength $columns] && $x - [lindex $columns end end] < $bump_pitch / 2} {
-      lset columns end end+1 $x
-    } else {
-      lappend columns [list $x]
+if {![info exists ::env(FEED_POINTS)]} {
+  set offsets {}
+  set half_span [expr {($bump_size - $upper_strap_width) / 2}]
+  for {set offset [expr {-$half_span}]} {$offset <= $half_span + 1e-6} {set offset [expr {$offset + $upper_strap_width}]} {
+    lappend offsets $offset
+  }
+  set bump_count 0
+  set file [open $power_dir/sources.toml w]
+  foreach net {VDD VSS} volts [list $supply_volts 0.0] {
+    set columns {}
+    foreach x [strap_centres $net M9] {
+      if {[llength $columns] && $x - [lindex $columns end end] < $bump_pitch / 2} {
+        lset columns end end+1 $x
+      } else {
+        lappend columns [list $x]
+      }
     }
-  }
-  if {![llength $columns]} {
-    error "no M9 straps on $net"
-  }
-  set points {}
-  set sources [open $power_dir/$net.vsrc w]
-  foreach straps $columns {
-    foreach y $bump_rows {
-      incr bump_count
-      foreach x $straps {
-        foreach offset $offsets {
-          puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x [expr {$y + $offset}] $upper_strap_width $volts]
-          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    if {![llength $columns]} {
+      error "no M9 straps on $net"
+    }
+    set points {}
+    set sources [open $power_dir/$net.vsrc w]
+    foreach straps $columns {
+      foreach y $bump_rows {
+        incr bump_count
+        foreach x $straps {
+          foreach offset $offsets {
+            puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x [expr {$y + $offset}] $upper_strap_width $volts]
+            lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+          }
         }
       }
     }
+    close $sources
+    puts $file "sources.$net = \[[join $points {, }]\]"
   }
-  close $sources
-  puts $file "sources.$net = \[[join $points {, }]\]"
+  close $file
+  puts "power: $bump_count bumps in [llength $bump_rows] rows at y [join [lmap y $bump_rows {format %.1f $y}] { }]"
+} else {
+  # a bump map's own feed points, as sign-off reads them
+  set points {VDD {} VSS {}}
+  set net ""
+  set file [open $::env(FEED_POINTS)]
+  while {[gets $file line] >= 0} {
+    regexp {^sources\.(\w+)\s*=} $line -> net
+    foreach {match x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $line] {
+      dict lappend points $net [list $x $y]
+    }
+  }
+  close $file
+  foreach net {VDD VSS} volts [list $supply_volts 0.0] {
+    if {![llength [dict get $points $net]]} {
+      error "no $net feed points in $::env(FEED_POINTS)"
+    }
+    set straps [strap_centres $net M9]
+    set sources [open $power_dir/$net.vsrc w]
+    foreach point [dict get $points $net] {
+      lassign $point x y
+      set on_strap 0
+      foreach strap $straps {
+        if {abs($strap - $x) <= $upper_strap_width / 2} {
+          set on_strap 1
+        }
+      }
+      if {!$on_strap} {
+        error "$net feed point ($x, $y) of $::env(FEED_POINTS) is on no M9 strap of $net"
+      }
+      puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x $y $upper_strap_width $volts]
+    }
+    close $sources
+  }
+  puts "power: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points from $::env(FEED_POINTS)"
 }
-close $file
-puts "power: $bump_count bumps in [llength $bump_rows] rows at y [join [lmap y $bump_rows {format %.1f $y}] { }]"
 
 # static drop on each rail
 foreach net {VDD VSS} {
