@@ -20,12 +20,12 @@ plusargs = ["+seed=1", "+seed=2"]
 
 # spare groups go into free sites and every signal net is routed again from
 # M2, so no cell of the ECO layout moves and its ports, their order and the
-# outline stay; only fill gives way to the spares
+# outline stay; fill gives way to the spares, and the placement check does
+# not count fill, so it needs no exception
 [frozen]
 start = "build/bet_part_eco/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "spare cells in free sites of the kit-update layout, with its fill taken out where a group stands and laid again around it"
+reason = "spare cells in free sites of the kit-update layout, fill laid again around them, and every signal net routed again from M2"
 
 # the updated kit's Liberty, with the banned cells marked dont-use, and its
 # extraction rules with the scaled wire capacitance
