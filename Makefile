@@ -8,9 +8,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/bet_top.mk
 include ci.mk
-include revision.mk
-include spare.mk
-include bump.mk
 
 PART := bet_part
 PART_BUILD ?= build/$(PART)
@@ -593,3 +590,8 @@ reset-x-compact: $(COMPACT_TOP)/6_final.v $(COMPACT_PART)/6_final.v
 # the compact top's own views, from the sign-off extraction of its layout
 compact-top-views: $(COMPACT_FLAT)/bet_top.spef
 	$(MAKE) bet_top-own-views $(COMPACT_TOP_VARS)
+
+# spare cells and the metal-only revision
+include revision.mk
+include spare.mk
+include bump.mk
