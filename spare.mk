@@ -78,17 +78,20 @@ spare-report: $(SPARE_PART)/6_final.def $(SPARE_TOP)/6_final.def scripts/spare_r
 	python3 scripts/spare_report.py --level bet_part $(SPARE_PART_SETUP) $(SPARE_PART)/6_final.def \
 	  --level bet_top $(SPARE_TOP_SETUP) $(SPARE_TOP)/6_final.def
 
-# the kit update's targets again on the spare layouts: no banned cell, the
-# kit-update layout's die, rows, macros and pins, SLVT, the bank pins' hold
-# buffers and clock slew, channels, the drop's split, flat timing, scan shift
-# through all nineteen chains and the four-state reset
+# the kit update's targets again on the spare layouts: the starting
+# utilization of the floorplan that every level built on release 1.0 keeps,
+# no banned cell, the kit-update layout's die, rows, macros and pins, the top's
+# pins in release 1.0's order, SLVT, the bank pins' hold buffers and clock
+# slew, channels, the drop's split, the bump map's pad spacing, flat timing,
+# scan shift through all nineteen chains and the four-state reset
 SPARE_FLAT := $(SPARE_TOP)/flat
 SPARE_LOGS := $(SPARE_TOP)/logs
 .PHONY: spare-checks spare-part-checks spare-top-checks spare-flat spare-scan reset-x-spare
 
-spare-checks: spare-report spare-part-checks spare-top-checks spare-flat spare-scan reset-x-spare
+spare-checks: spare-report spare-part-checks spare-top-checks spare-pads spare-flat spare-scan reset-x-spare
 
 spare-part-checks: $(SPARE_PART)/6_final.def $(SPARE_PART)/6_final.v $(SPARE_PART)/6_final.spef $(SPARE_KIT)
+	scripts/check_utilization.py --setup $(SPARE_PART_SETUP) --def build/bet_part/2_floorplan.def
 	python3 scripts/count_banned.py $(SPARE_KIT) $(SPARE_PART)/6_final.def
 	python3 scripts/check_frozen_layout.py build/bet_part_eco/6_final.def $(SPARE_PART)/6_final.def
 	scripts/check_slvt.py --setup $(SPARE_PART_SETUP) --def $(SPARE_PART)/6_final.def
@@ -103,6 +106,7 @@ spare-part-checks: $(SPARE_PART)/6_final.def $(SPARE_PART)/6_final.v $(SPARE_PAR
 spare-top-checks: $(SPARE_TOP)/6_final.def $(SPARE_KIT)
 	python3 scripts/count_banned.py $(SPARE_KIT) $(SPARE_TOP)/6_final.def
 	python3 scripts/check_frozen_layout.py build/bet_top_eco/6_final.def $(SPARE_TOP)/6_final.def
+	python3 scripts/check_pin_order.py build/bet_top/6_final.def $(SPARE_TOP)/6_final.def
 	scripts/check_slvt.py --setup $(SPARE_TOP_SETUP) --def $(SPARE_TOP)/6_final.def
 	scripts/check_channels.py --setup $(SPARE_TOP_SETUP) --def $(SPARE_TOP)/6_final.def
 	scripts/check_ir_split.py build/signoff/bet_part_spare/report.json build/signoff/bet_top_spare/report.json
