@@ -130,3 +130,10 @@ spare-scan: $(SPARE_FLAT)/bet_top.v $(SPARE_FLAT)/bet_part.v tools/bet_top_scan.
 
 reset-x-spare: $(SPARE_TOP)/6_final.v $(SPARE_PART)/6_final.v
 	RESET_X_BUILD=build/reset_x_spare tools/reset_x.sh $^
+
+# maps of the spare groups over each level's cells
+.PHONY: spare-maps
+spare-maps: $(SPARE_PART)/6_final.def $(SPARE_TOP)/6_final.def $(SPARE_PART)/views/bet_part.lef scripts/spare_map.py
+	python3 scripts/spare_map.py --setup $(SPARE_PART_SETUP) --def $(SPARE_PART)/6_final.def --output $(SPARE_PART)/spare_map.png
+	python3 scripts/spare_map.py --setup $(SPARE_PART_SETUP) --lef $(SPARE_PART)/views/bet_part.lef \
+	  --def $(SPARE_TOP)/6_final.def --scale 3 --output $(SPARE_TOP)/spare_map.png
