@@ -58,8 +58,10 @@
       "+test=start +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=23 +pclk_ns=10.07 +pclk_phase_ns=6.1",
-      "+test=cases +cases=forward_saturate,merge_mix,halve_drain,evict_halve,sweep_age,clear_refill,list_tail",
-      "+test=lists"
+      "+test=cases +cases_dir=build/revision/tests/cases +cases=forward_saturate,merge_mix,halve_drain,evict_halve,sweep_age,clear_refill,list_tail,revision/peak_decay,revision/dump_mask",
+      "+test=lists",
+      "+test=peak",
+      "+test=mask"
     ]
   },
   "spec": "doc/specification.rst",
