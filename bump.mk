@@ -18,9 +18,11 @@ check-spare-power-sources: $(SPARE_PART_FLOORPLAN)
 
 # pad spacing, die edge and bank strips of the new map, on the layout that
 # the spare top starts from
+# (CI reads the released top's placed layout, whose die is the same)
 SPARE_START := build/bet_top_eco/6_final
-spare-pads: $(SPARE_POWER_SOURCES) $(SPARE_START).def $(SPARE_PART_FLOORPLAN) scripts/check_pad_spacing.py
-	python3 scripts/check_pad_spacing.py $(SPARE_POWER_SOURCES) --top-def $(SPARE_START).def --partition-def $(SPARE_PART_FLOORPLAN)
+PADS_TOP_DEF ?= $(SPARE_START).def
+spare-pads: $(SPARE_POWER_SOURCES) $(PADS_TOP_DEF) $(SPARE_PART_FLOORPLAN) scripts/check_pad_spacing.py
+	python3 scripts/check_pad_spacing.py $(SPARE_POWER_SOURCES) --top-def $(PADS_TOP_DEF) --partition-def $(SPARE_PART_FLOORPLAN)
 
 # early grid analysis of the released and the staggered map on the spare
 # top's starting layout, each partition at its signed-off power: the spare

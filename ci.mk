@@ -1,7 +1,8 @@
 CI_OUT := build/ci
 CI_CORES ?= 15
 CI_JOBS ?= 3
-CI_LEVELS := bet_part bet_top bet_part_eco bet_top_eco bet_part_900 bet_top_900 bet_part_compact bet_top_compact
+CI_LEVELS := bet_part bet_top bet_part_eco bet_top_eco bet_part_900 bet_top_900 bet_part_compact bet_top_compact \
+  bet_part_spare bet_top_spare bet_part_meco bet_top_meco
 
 # parts of the run, as target:cores or target:cores:prerequisites. Each part is
 # a make of its own, started in this order once its cores are free and its
@@ -9,6 +10,7 @@ CI_LEVELS := bet_part bet_top bet_part_eco bet_top_eco bet_part_900 bet_top_900 
 CI_PARTS := \
   ci-mutants-bet_top:6 \
   kit-update:1 \
+  ci-revision:1 \
   ci-part-flow:3 \
   ci-top-flow:4:ci-part-flow \
   ci-grade-part:3:kit-update \
@@ -23,16 +25,24 @@ CI_PARTS := \
   ci-early-bet_top_compact:2:ci-compact-top \
   ci-early-bet_part_eco:2:ci-part-flow+kit-update \
   ci-early-bet_top_eco:2:ci-top-flow+kit-update \
+  ci-early-bet_part_spare:2:ci-part-flow+kit-update \
+  ci-early-bet_top_spare:2:ci-top-flow+kit-update \
+  ci-revised:4:ci-top-flow+ci-revision \
+  ci-pads:1:ci-top-flow \
+  ci-early-bet_part_meco:2:ci-revised+kit-update \
+  ci-early-bet_top_meco:2:ci-revised+kit-update \
   ci-mutants-bet_part:3 \
   ci-bench-bet_top:3 \
   ci-bench-bet_part:3 \
   ci-bench-bet_top_900:3:kit-update \
   ci-bench-bet_part_900:3:kit-update \
+  ci-bench-bet_top_meco:3:ci-revision+kit-update \
+  ci-bench-bet_part_meco:3:ci-revision+kit-update \
   ci-tests:3
 
 .PHONY: ci ci-tests model-test bench-test reset-x ci-part-flow ci-top-flow ci-grade-part ci-grade-top \
-  ci-compact-part ci-compact-top $(addprefix ci-early-,$(CI_LEVELS)) \
-  $(addprefix ci-mutants-,bet_top bet_part) $(addprefix ci-bench-,bet_top bet_part bet_top_900 bet_part_900)
+  ci-compact-part ci-compact-top ci-revision ci-revised ci-pads $(addprefix ci-early-,$(CI_LEVELS)) \
+  $(addprefix ci-mutants-,bet_top bet_part) $(addprefix ci-bench-,bet_top bet_part bet_top_900 bet_part_900 bet_top_meco bet_part_meco)
 
 ci:
 	mkdir -p $(CI_OUT)
@@ -71,8 +81,10 @@ bench_checks_bet_top := lock,design,bench,coverage
 bench_checks_bet_part := lock,design,bench,coverage
 bench_checks_bet_top_900 := lock,design,bench
 bench_checks_bet_part_900 := lock,design,bench
+bench_checks_bet_top_meco := lock,design,bench,coverage
+bench_checks_bet_part_meco := lock,design,bench,coverage
 
-$(addprefix ci-bench-,bet_top bet_part bet_top_900 bet_part_900): ci-bench-%:
+$(addprefix ci-bench-,bet_top bet_part bet_top_900 bet_part_900 bet_top_meco bet_part_meco): ci-bench-%:
 	mkdir -p $(CI_OUT)
 	$(call signoff_partial,$*,--only $(bench_checks_$*) --out $(CI_OUT)/$*.bench,$(CI_OUT)/$*.bench.log)
 
@@ -105,9 +117,24 @@ ci-grade-top:
 ci-compact-top:
 	$(MAKE) compact-top-place THREADS=$(CI_JOBS)
 
+# the revision's patched copy, its expected beats and the changed-beat list,
+# and the patched model's own tests
+ci-revision:
+	$(MAKE) revision
+	cd $(REVISION) && python3 -m pytest -q model
+
+# the staggered bump map's feed points and pad spacing
+ci-pads:
+	$(MAKE) check-spare-power-sources spare-pads PADS_TOP_DEF=build/bet_top/3_place.def
+
+# the revised RTL's netlists, which the metal-only levels' equivalence reads;
+# the top's synthesis reads the top's own views of the placed partition
+ci-revised:
+	$(MAKE) revised-synth THREADS=$(CI_JOBS)
+
 # early sign-off of every level: constraints and taps on the placed layout, or
-# for the ECO levels, which CI does not build, on release 1.0's netlists that
-# their configurations name
+# for the ECO, spare and metal-only levels, which CI does not build, on the
+# synthesized netlists that their configurations name
 early_bet_part := build/bet_part/3_place.def
 early_bet_top := build/bet_top/3_place.def
 early_bet_part_eco := build/bet_part/1_synth.v
@@ -116,11 +143,17 @@ early_bet_part_900 := build/bet_part_900/3_place.def
 early_bet_top_900 := build/bet_top_900/3_place.def
 early_bet_part_compact := build/bet_part_compact/3_place.def
 early_bet_top_compact := build/bet_top_compact/3_place.def
+early_bet_part_spare := build/bet_part/1_synth.v
+early_bet_top_spare := build/bet_top/1_synth.v
+early_bet_part_meco := build/bet_part_revised/1_synth.v
+early_bet_top_meco := build/bet_top_revised/1_synth.v
 
-# the frozen top and its ECO see the partition through the top's own views of
-# the placed partition, since CI routes neither the partition nor its ECO
+# the frozen top and the tops built on it see the partition through the top's
+# own views of the placed partition, since CI routes no partition
 views_bet_top := -D views=build/bet_top/abstract
 views_bet_top_eco := -D views=build/bet_top/abstract
+views_bet_top_spare := -D views=build/bet_top/abstract
+views_bet_top_meco := -D views=build/bet_top/abstract
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%:
 	mkdir -p $(CI_OUT)
