@@ -51,6 +51,19 @@ bet_part_eco,setup_slack_ns,0.025653
 bet_part_eco,synth_cells,23476
 bet_part_eco,timed_endpoints,24376
 bet_part_eco,wire_length_um,213002
+bet_part_spare,bench_partition_burst_rate,1.022
+bet_part_spare,cell_area_um2,4636.6
+bet_part_spare,core_area_um2,8589.84
+bet_part_spare,die_area_um2,12140.1
+bet_part_spare,excepted_endpoints,0
+bet_part_spare,exceptions,4
+bet_part_spare,hold_slack_ns,0.006196
+bet_part_spare,period_ns,1.25
+bet_part_spare,power_mw,58.9753
+bet_part_spare,setup_slack_ns,0.02553
+bet_part_spare,synth_cells,23476
+bet_part_spare,timed_endpoints,24612
+bet_part_spare,wire_length_um,213185
 bet_top,bench_partition_burst_rate,1.022
 bet_top,cell_area_um2,6508.64
 bet_top,core_area_um2,116386
@@ -107,3 +120,17 @@ bet_top_eco,setup_slack_ns,0.03157
 bet_top_eco,synth_cells,30307
 bet_top_eco,timed_endpoints,40168
 bet_top_eco,wire_length_um,455938
+bet_top_spare,bench_partition_burst_rate,1.022
+bet_top_spare,cell_area_um2,6573.54
+bet_top_spare,core_area_um2,116386
+bet_top_spare,die_area_um2,116596
+bet_top_spare,excepted_endpoints,6252
+bet_top_spare,exceptions,15
+bet_top_spare,hold_slack_ns,0.004899
+bet_top_spare,max_delays_ns,11.06
+bet_top_spare,period_ns,1.25
+bet_top_spare,power_mw,482.957
+bet_top_spare,setup_slack_ns,0.063023
+bet_top_spare,synth_cells,30307
+bet_top_spare,timed_endpoints,40220
+bet_top_spare,wire_length_um,457581
