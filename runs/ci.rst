@@ -71,4 +71,21 @@ for it::
     19:07:58 check-compact-power-sources skipped: no-such-target did not pass
     ci: 0 passed, 2 failed
 
-with exit status 1. No trial ran with a failing check of the project.
+with exit status 1.
+
+It was also seen to fail on a failing check of the project. With the
+released map given as the staggered one (``MAKE="make
+SPARE_POWER_SOURCES=signoff/bet_top.power.toml" scripts/run_parts.sh
+build/ci_failing_check 4 ci-revision:1 ci-pads:1 ci-tests:2:ci-pads`` at
+commit 0c2493e with the CI changes of the next commit), the feed points'
+stale check and the pad-spacing check both failed inside ``ci-pads``::
+
+    FAIL: 8 pads over the die's edge, the furthest VDD (386.000, 17.892) by 5.308 um
+    FAIL: 152 pairs of pad centres closer than 24.0 um, the closest 16.000 um
+    01:21:17 ci-pads FAILED with exit 2 after 1 s
+    01:21:17 ci-tests skipped: ci-pads did not pass
+    01:21:21 ci-revision passed in 5 s
+    ci: 1 passed, 2 failed
+
+and the runner exited 1, with the part that did not depend on it run to its
+end.
