@@ -79,10 +79,57 @@ def top_points(model):
     return points
 
 
+def mask_points(model):
+    """Base nets that the DUMP_MASK patch reads, on the revised RTL's registers."""
+    rtl = model.rtl
+    aig = model.aig
+
+    def bit(wire, index=0):
+        return model.rtl_literal(rtl.wires[wire]["bits"][index])
+
+    def every(*literals):
+        result = 1
+        for literal in literals:
+            result = aig.conj(result, literal)
+        return result
+
+    reset = bit("u_regs.rst_n")
+    launch = bit("u_dump.launch")
+    advance = every(bit("u_dump.running"), bit("u_dump.stream_done"), launch ^ 1)
+    select = [bit("u_dump.select", index) for index in range(8)]
+    address = [bit("u_regs.address", index) for index in range(10)]
+    points = [("rst_n", reset, True),
+              ("u_dump.launch", launch, True),
+              ("rst_n & launch", every(reset, launch), True),
+              ("running & stream_done & !launch", advance, True),
+              ("rst_n & running & stream_done & !launch & !select[7]", every(reset, advance, select[7] ^ 1), True),
+              ("rst_n & (!(running & stream_done & !launch) | select[7])",
+               every(reset, aig.disj(advance ^ 1, select[7])), True),
+              ("execute & write", every(bit("u_regs.execute"), bit("u_regs.write")), True),
+              ("address[9:8] == 0", every(address[8] ^ 1, address[9] ^ 1), True),
+              ("address[7:4] == 0", every(*[address[index] ^ 1 for index in range(4, 8)]), True),
+              ("u_dump.pending", bit("u_dump.pending"), True),
+              ("u_dump.active", bit("u_dump.active"), True)]
+    for index in range(4):
+        points.append(("u_regs.address[%d]" % index, address[index], True))
+    for index in range(8):
+        points.append(("u_regs.wdata[%d]" % index, bit("u_regs.wdata", index), True))
+    for index in range(8):
+        points.append(("u_dump.select[%d]" % index, select[index], True))
+    return points
+
+
+def top_or_mask_points(model):
+    if "u_regs.dump_mask" in model.rtl.wires:
+        return mask_points(model)
+    return top_points(model)
+
+
 POINT_SETS = {
     "bet_part": (partition_points, ["u_update.current", "u_update.stale", "u_aging.pending_zero"]),
-    "bet_top": (top_points, ["u_dump.stream_done", "u_dump.launch", "u_regs.write_ctrl", "u_regs.write_cmd",
-                             "u_regs.write_interval", "u_regs.dump_start", "u_regs.rdata"]),
+    "bet_top": (top_or_mask_points, ["u_dump.stream_done", "u_dump.launch", "u_regs.write_ctrl", "u_regs.write_cmd",
+                                     "u_regs.write_interval", "u_regs.dump_start", "u_regs.rdata", "u_regs.rst_n",
+                                     "u_regs.execute", "u_regs.write", "u_regs.address", "u_regs.wdata"]),
 }
 
 

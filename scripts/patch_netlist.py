@@ -32,8 +32,19 @@ PINS = {
 TIE_LOW = "tie_low"
 
 
+def read_mix(path):
+    """Kind -> master of a level's spare mix, the first master listed for each kind."""
+    masters = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split("#")[0].split()
+            if len(fields) >= 2 and fields[0] in PINS:
+                masters.setdefault(fields[0], fields[1])
+    return masters
+
+
 def read_patch(path):
-    cells, moves = [], []
+    cells, moves, flops = [], [], []
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split("#")[0].split()
@@ -50,9 +61,11 @@ def read_patch(path):
                 cells.append((kind, name, pins))
             elif fields[0] == "move" and len(fields) == 5:
                 moves.append(tuple(fields[1:]))
+            elif fields[0] == "flop" and len(fields) == 4 and fields[3].startswith("D="):
+                flops.append((fields[1], fields[2], fields[3][2:]))
             else:
                 sys.exit("%s: cannot read %r" % (where, line.strip()))
-    return cells, moves
+    return cells, moves, flops
 
 
 def escaped(name):
@@ -64,9 +77,13 @@ def main():
     parser.add_argument("patch", help="patch file: cell and move lines")
     parser.add_argument("netlist", help="flat netlist to patch")
     parser.add_argument("output", help="patched netlist")
+    parser.add_argument("--mix", help="the level's spare mix, for the masters of each kind")
     args = parser.parse_args()
 
-    cells, moves = read_patch(args.patch)
+    masters = dict(MASTERS)
+    if args.mix:
+        masters.update(read_mix(args.mix))
+    cells, moves, flops = read_patch(args.patch)
     with open(args.netlist) as stream:
         text = stream.read()
     nets = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^]]*\]\s*)?(\S+?)\s*;", text, re.M))
@@ -84,6 +101,21 @@ def main():
         for pin, net in pins.items():
             if pin != "Y" and net != TIE_LOW and net not in nets and net not in driven:
                 sys.exit("%s: %s/%s reads net %s, which nothing drives" % (args.patch, name, pin, net))
+
+    # spare flops renamed to their registers, with D off the tie
+    for instance, register, data in flops:
+        if data not in driven and data not in nets:
+            sys.exit("%s: flop %s reads net %s, which nothing drives" % (args.patch, instance, data))
+        start = re.search(r"^\s*(SDFH\S*)\s+%s\s*\(" % re.escape(escaped(instance)), text, re.M)
+        if not start:
+            sys.exit("%s: no spare flop %s in %s" % (args.patch, instance, args.netlist))
+        if re.search(r"^\s*\S+\s+%s\s*\(" % re.escape(escaped(register)), text, re.M):
+            sys.exit("%s: register %s is already in %s" % (args.patch, register, args.netlist))
+        end = text.index(";", start.end())
+        body, count = re.subn(r"\.D\((\S+?)\)", ".D(%s)" % escaped(data).strip(), text[start.end():end])
+        if count != 1:
+            sys.exit("%s: %s has no D pin" % (args.patch, instance))
+        text = text[:start.start(1)] + "%s %s (" % (start.group(1), escaped(register)) + body + text[end:]
 
     # moved loads, each found once on its old net
     for instance, pin, old, new in moves:
@@ -108,12 +140,12 @@ def main():
     for kind, name, pins in cells:
         connections = ",\n    ".join(".%s(%s)" % (pin, "1'b0" if net == TIE_LOW else escaped(net).strip())
                                     for pin, net in sorted(pins.items()))
-        lines.append(" %s %s (%s);" % (MASTERS[kind], escaped(name), connections))
+        lines.append(" %s %s (%s);" % (masters[kind], escaped(name), connections))
     position = text.rindex("endmodule")
     text = text[:position] + "\n".join(lines) + "\n" + text[position:]
     with open(args.output, "w") as stream:
         stream.write(text)
-    print("%s: %d cells, %d moved pins" % (args.output, len(cells), len(moves)))
+    print("%s: %d cells, %d moved pins, %d spare flops" % (args.output, len(cells), len(moves), len(flops)))
 
 
 if __name__ == "__main__":
