@@ -595,3 +595,4 @@ compact-top-views: $(COMPACT_FLAT)/bet_top.spef
 include revision.mk
 include spare.mk
 include bump.mk
+include meco.mk

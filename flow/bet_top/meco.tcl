@@ -1,0 +1,68 @@
+source flow/bet_top/setup.tcl
+foreach script [lsort [glob flow/lib/*.tcl]] {
+  source $script
+}
+source flow/metal/patch.tcl
+set_thread_count $thread_count
+
+# updated kit, and the partition's views from its spare layout, since the
+# slack of the changed paths is read on the spare base as it stands
+set kit_dir build/kit_update
+set slow_libs [updated_libs $slow_libs $kit_dir]
+set fast_libs [updated_libs $fast_libs $kit_dir]
+set typical_libs [string map {_SS_ _TT_} $slow_libs]
+set partition_views build/${partition}_spare/views
+set spare_dir build/${design}_spare
+set meco_dir build/${design}_meco
+file mkdir $meco_dir
+
+define_corners slow typical fast
+foreach lib [concat $slow_libs $partition_views/$partition.slow.lib] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $typical_libs $partition_views/$partition.typical.lib] {
+  read_liberty -corner typical $lib
+}
+foreach lib [concat $fast_libs $partition_views/$partition.fast.lib] {
+  read_liberty -corner fast $lib
+}
+read_db $spare_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set timing_corners {slow typical fast}
+read_spef $spare_dir/6_final.spef
+puts "spare layout"
+report_corner_slacks $timing_corners
+
+# slack of the changed paths
+# a spare's output wire costs some 10 to 20 ps for each 15 um at the slow
+# corner, so a net with less than 60 ps of setup slack, or with four new
+# loads or more, is read through a spare buffer of its own
+lassign [read_gate_file eco/$design.gates] cells moves flops
+set net_slacks [read_net_slacks $cells slow]
+set guarded [guard_critical_reads cells $net_slacks 60]
+set slacks [cell_slacks $cells $moves $net_slacks [move_slacks $moves slow]]
+
+# spares nearest the pins of each cell, the least slack first, among those
+# whose pins the held M2 wires leave reachable; spares at which the route of
+# an earlier mapping left markers are left out, and the mask flops are the
+# spares that the gate file names
+set links [patch_links $cells $moves $flops]
+set avoided [read_avoided $meco_dir/avoid_spares.txt]
+set occupancy [m2_occupancy]
+set mapped [map_patch_cells $cells $links $occupancy $slacks $avoided]
+
+# moves and swaps of spares that shorten the patch's worst path, by an
+# estimate from the wires' spans
+set patch [patch_model $cells $moves $flops [patch_path_ends $cells $moves $flops]]
+set mapped [refine_mapping $cells $mapped $patch $links $occupancy $avoided]
+report_mapping $cells $links $mapped $meco_dir/patch_map.txt
+
+# connections, and each used spare flop renamed to its register
+set changed [apply_patch $cells $moves $flops $mapped]
+write_lines $meco_dir/patch_nets.txt $changed
+puts "patch: [llength $cells] spare cells, [llength $guarded] of them buffers on read nets,\
+  [llength $moves] moved pins, [llength $flops] spare flops, [llength $changed] changed nets"
+save_stage $meco_dir/5_1_patch

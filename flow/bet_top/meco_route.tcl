@@ -1,0 +1,68 @@
+source flow/bet_top/setup.tcl
+foreach script [lsort [glob flow/lib/*.tcl]] {
+  source $script
+}
+source flow/metal/patch.tcl
+set_thread_count $thread_count
+
+# updated kit, and the partition's views from its metal-only layout
+set kit_dir build/kit_update
+set slow_libs [updated_libs $slow_libs $kit_dir]
+set partition_views build/${partition}_meco/views
+set meco_dir build/${design}_meco
+set reports $meco_dir/reports
+file mkdir $reports
+
+define_corners slow
+foreach lib [concat $slow_libs $partition_views/$partition.slow.lib] {
+  read_liberty -corner slow $lib
+}
+read_db $meco_dir/5_1_patch.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# held wires
+# the router moves neighbours of the nets it routes, so in this session
+# every other net is special metal; only the changed nets' wiring is kept,
+# and the final step lays it onto the patched database
+set changed [read_lines $meco_dir/patch_nets.txt]
+foreach name $changed {
+  set net [find_net $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "held as special nets: [hold_as_special $changed]"
+set cells_before [inst_signature]
+
+# changed nets from M2 up
+# the held nets leave little room round busy spare groups, so the global
+# route may end with overflow there, which the detailed route resolves or
+# reports as markers
+global_route -allow_congestion -verbose
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7}
+set drc_report $reports/5_route_drc.rpt
+detailed_route {*}$route_options -output_drc $drc_report
+if {[route_markers $drc_report]} {
+  detailed_route {*}$route_options -output_drc $drc_report
+}
+set markers [route_markers $drc_report]
+puts "router markers: $markers"
+if {$markers} {
+  set avoid [spares_at_markers $drc_report $meco_dir/patch_map.txt]
+  if {[llength $avoid]} {
+    write_lines $meco_dir/avoid_spares.txt [concat [read_avoided $meco_dir/avoid_spares.txt] $avoid]
+    puts "route: mapping again without [join $avoid]"
+  }
+  error "$markers router markers are left"
+}
+if {[inst_signature] ne $cells_before} {
+  error "routing added, moved or swapped cells"
+}
+report_wire_lengths $changed $meco_dir/patch_wires.txt
+
+write_def $meco_dir/5_route_held.def
+splice_nets $meco_dir/5_1_patch.def $meco_dir/5_route_held.def $changed $meco_dir/5_route.def
