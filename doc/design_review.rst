@@ -497,3 +497,72 @@ Findings of the derivative's reading
        registers +109.3 ps, write stage +177.4 ps), so the grade's prefix
        adders were not taken.
      - ``make compact-paths``; sign-off slack at both compact levels.
+
+Spare cells and a metal-only change
+-----------------------------------
+
+The plan for the spare base and the metal-only revision came with five
+findings (M1 to M5). Figures come from the spare and metal-only runs at
+1,250 ps (run records "Spare base", "Staggered bump map" and "Metal-only
+revision").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - M1
+     - M1 could not be held while the base routes signal wires on M1.
+     - high
+     - Partly fixed. The spare base routes every signal net again from M2
+       with placement kept, and sign-off reads no M1 wire at either spare
+       level. The metal-only route draws no M1 wire and the M1 mask does
+       not differ, but sign-off's frozen check counts each V1 via onto an
+       M1 pin as an M1 change (101 in the partition, 201 at the top): the
+       spare outputs had no via in the base, and the new nets reach some
+       moved pins at other access points. Open.
+     - Sign-off's ``wire_length_M1_um`` of 0.0 at both spare levels; the
+       frozen check of both metal-only levels with M1 held (fails); the
+       layer-by-layer mask comparison.
+   * - M2
+     - A staggered map on the released tops loses a rail's rows over the
+       bank strips.
+     - high
+     - Fixed. The released maps stay as signed off. The new tops keep VSS
+       on the released rows and put VDD on the offset rows and one row at
+       each die edge: closest centres 24.38 um, no pad over the die's edge,
+       nine pads of each rail over each bank strip.
+     - Pad-spacing check (fails on the released, grade and compact maps);
+       early grid analysis at signed-off partition power (VDD 1.312%, VSS
+       1.746%); sign-off ir of ``bet_top_spare`` (1.239% and 1.644%).
+   * - M3
+     - The partition patch might not fit the spares or the loop's timing.
+     - high
+     - Fixed in the partition. Groups twice as dense over the update
+       pipeline and the tracker (59 groups, 2.90% of the cells); the cut
+       found by proof at each lane's 16 converted peak bits and the stale
+       and pending-zero terms; 48 spare cells, no new load on the epoch
+       compare (+26.4 ps), no base cell moved or resized. Sign-off setup
+       +19.1 ps against +25.5 ps in the spare base. The top's patch misses
+       setup by 360 ps and is open.
+     - Slack of the changed paths before mapping and after routing; the
+       patch's cell count; the netlist proof against the revised RTL.
+   * - M4
+     - The released cases fail on the revised RTL.
+     - medium
+     - Fixed. The patched model writes every case's expected beats again
+       in the copy, and 1,622 beats changed (evict_halve 572, halve_drain
+       544, sweep_age 506, the others none). No case was dropped.
+     - The changed-beat list of ``make revision``; sign-off's bench check
+       on the revised copy at both metal-only levels.
+   * - M5
+     - The top's proof could not pair the mask registers.
+     - low
+     - Fixed. The eight spare flops that the patch takes are renamed to
+       the revised synthesis's register names (``u_regs.dump_mask[0..7]``).
+     - Sign-off's equiv and rtl checks of ``bet_top_meco`` (pass, with the
+       top's timing open); the project's miter with 9,553 registers paired.

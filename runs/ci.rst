@@ -42,6 +42,11 @@ Each trial ran ``.ci/run`` in a fresh clone with an empty environment
      - nothing else running, load 1.2 at the start
      - 22 of 22 parts passed, rc 0
      - 856 s
+   * - 71d353a, twelve levels
+     - load 0.85 at the start; two layout investigations began beside it in
+       its last minutes
+     - 31 of 31 parts passed, rc 0
+     - 939 s
 
 On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 856 s``) the parts took::
@@ -63,6 +68,24 @@ On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 
 and every early run ended with SIGNOFF PARTIAL (four checks passed, three on
 the netlists, where placement is not applicable).
+
+With the spare and metal-only levels (commit 71d353a) CI gained the
+revision's copy and its model tests, the revised synthesis of both levels,
+the pad-spacing check, the bench and coverage on the revised copy at both
+metal-only levels, and the early runs of the four new levels on the netlists
+that their configurations name, twelve in all. Every early run ended with
+SIGNOFF PARTIAL. The top's mutants still bound it (870 s on six cores); the
+new parts took::
+
+    ci-revision                  passed       1 10
+    ci-revised                   passed       4 8
+    ci-pads                      passed       1 2
+    ci-early-bet_part_spare      passed       2 92
+    ci-early-bet_top_spare       passed       2 86
+    ci-early-bet_part_meco       passed       2 86
+    ci-early-bet_top_meco        passed       2 92
+    ci-bench-bet_top_meco        passed       3 95
+    ci-bench-bet_part_meco       passed       3 91
 
 The runner was seen to fail on a part that fails and on the part that waits
 for it::

@@ -1,0 +1,170 @@
+Metal-only revision
+===================
+
+Release 1.3's revision halves the peak syndrome weight with each sweep and
+adds ``DUMP_MASK`` at 0x01C (the interface specification, section "Revision
+in release 1.3"). It is made in metal only on the spare base (run record
+"Spare base"). The records below come from commits 155c34b (partition cut
+and patch), 71d353a (top patch) and 70ade05 (layouts).
+
+Revised sources and cases
+-------------------------
+
+``make revision`` copies the RTL, the model, the benches and the cases into
+``build/revision`` and applies ``eco/rtl.patch`` and
+``eco/verification.patch``. The RTL patch changes one line of the update
+stage and adds the mask register and the sequence's start, advance and
+stop terms. Synthesized as release 1.0's, the revised partition has 23,461
+cells (released 23,484) and the revised top 30,422 (30,315), with 8 more
+registers.
+
+The patched model writes every case's expected beats again, and
+``scripts/changed_beats.py`` lists them: 1,622 beats changed (evict_halve
+572, halve_drain 544, sweep_age 506, clear_refill, forward_saturate,
+list_tail and merge_mix none). Beat 8 of sweep_age goes from a peak of
+0x9DFE to 0x4EFF. Two new cases (``revision/peak_decay``,
+``revision/dump_mask``) and two new top tests (``+test=peak``,
+``+test=mask``) cover the peak halved in forwarding, in the walker's
+write-back and in the dump read, a clear and a sweep in flight, masks of one
+partition, of partition 7 only, of non-adjacent partitions, of all eight and
+of zero, a mask write during a dump and in the cycles around its end,
+``dump_tlast``'s place, ``DUMP_BUSY`` and ``STATUS`` timing, and reset in
+mid-dump.
+
+.. list-table:: Sign-off's function checks on the revised copy
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage, lines / branches
+     - Mutants, all / control
+   * - top
+     - pass, 12 runs
+     - 100% / 320 of 321
+     - 29 of 30, 16 of 20
+   * - partition
+     - pass
+     - 100% / 100%
+     - 27 of 30, 19 of 20
+
+The uncovered branch is the SWEEP_DROPPED saturation. The survivors lie in
+released logic (bank read enables held at 1, the write-data select, the
+grant after the last partition, the tracker's empty-slot match). Each new
+check was seen to fail on the released RTL and on one-line variants of the
+revised RTL (mask write taken while busy, pending dump not counted as busy,
+``dump_tlast`` on partition 7 only, zero mask not gating ``DUMP``, mask
+reset 0x7F, forwarded or written-back peak not halved, busy falling early).
+The merge-under-mask and ``apb_presetn`` checks reuse released checks and
+were not seen failing on a variant.
+
+Cut and patch
+-------------
+
+``scripts/find_cut.py`` pairs registers by name and proves by simulation
+signatures and SAT which base nets equal an RTL point or its complement.
+In the partition each of the 32 converted peak bits has one net, and the
+select term is built from copies of ``stale`` and ``pending_zero`` with over
+140 ps of slack, so the epoch compare on the worst path (+26.4 ps) takes no
+new load. With the revised RTL as reference the script fails, since no base
+net equals a revised point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Patch cells
+     - Moved pins
+     - Own proof against the revised RTL
+   * - partition
+     - 48: 16 AO22, 16 OA22, 8 buffers, 4 inverters, 2 NOR2, 2 NAND2
+     - 77
+     - equivalent, 5,714 registers paired (unpatched: 160 points differ)
+   * - top
+     - 101 and 8 spare flops: 22 AO22, 17 buffers, 12 NAND2, 12 OAI22,
+       11 OA22, 8 inverters, 7 NOR2, 5 XNOR2, 4 AOI22, 3 XOR2
+     - 36
+     - equivalent, 9,553 registers paired (unpatched: 28 next-state
+       functions refuted)
+
+The project's equivalence checker proved the patched partition in about
+7 s with hints from the revised synthesis. It reached no verdict on the
+top, patched or not ("no relation between the registers was found"), so
+the top rests on the own miter and on sign-off's equiv and rtl checks,
+which pass at ``bet_top_meco``.
+
+Layouts
+-------
+
+``make meco`` maps each patch cell onto the nearest free spare of its kind,
+the least slack first, hangs a new load on a net under 60 ps behind a spare
+buffer, routes only the changed nets with every other net held as fixed
+metal in a scratch session, and splices their wiring into the patched DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Distance to pins' centroid, median / max
+     - Changed nets, wire
+     - Held nets unchanged
+     - Masks that differ
+   * - partition
+     - 17.7 / 39.9 um
+     - 103, 2,968 um
+     - 29,223 of 29,223
+     - M2 to M6, V1 to V5
+   * - top
+     - 19.8 / 120.8 um
+     - 208, 10,850 um
+     - 44,722 of 44,722
+     - M2 to M7, V1 to V6
+
+``scripts/compare_nets.py`` failed on a copy with one held net moved, on the
+kit-update DEF against the spare DEF, and on a copy with an M1 wire added.
+``scripts/compare_gds_layers.py`` failed on the kit-update GDS against the
+spare GDS, where GCut, Active, LIG, LISD, V0, M1, SDT and the threshold
+layers differ.
+
+.. list-table:: Sign-off, func mode, setup / hold in ps (spare base to metal-only)
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - partition
+     - +25.5 / +25.3 to +19.1 / +25.3
+     - +278.3 / +13.2 to +276.3 / +13.2
+     - +331.4 / +6.2 to +330.8 / +6.2
+   * - top
+     - +63.0 / +28.0 to -359.6 / +28.1
+     - +240.8 / +13.9 to +150.3 / +14.2
+     - +323.3 / +4.9 to +321.5 / +5.5
+
+``signoff run --only logic,timing,layout`` passed 19 checks at the
+partition, equivalence with the revised synthesis included, and failed only
+``frozen``. At the top it failed ``frozen``, ``slack`` and ``electrical``
+(61 pins over the 320 ps slew limit, the worst 618 ps at a spare OAI22).
+
+What failed
+-----------
+
+Top timing. The first three mappings of the first gate file read -2,018,
+-710 and -415 ps; the committed gate file reads -360 ps. The worst path
+runs from a ``u_dump.select`` register through the patch's serial chain of
+next-set-bit terms (AO22x1 stages of 85 to 155 ps each) back to
+``u_dump.select[0]``. The mask flops stand at x 4 to 113 um and the dump
+registers at x 160 to 364 um, so the one-cycle loop spans the spine. The
+gate file needs a parallel form of that chain, computed where the select
+and mask bits meet, with buffered wires out. The flat insertion also read
+595.4 ps against the 595 ps limit.
+
+Holding M1. Sign-off's frozen check with M1 held counts a V1 via onto an M1
+pin as an M1 change, by its place and not its net (a via moved from one net
+to another at the same place passed). The spare outputs had no via in the
+base, so every used spare output adds one, and some moved pins are reached
+at another access point than their old via's. The partition has 101 such
+changes and the top 201; the M1 mask itself compares equal.
+
+Not run: whole sign-off, DRC and LVS of either metal-only level, the
+hand-off read-back, and the top's own checks.
