@@ -14,7 +14,11 @@ speed grade, `bet_part_900` and `bet_top_900`, implements both levels again on
 the updated kit for a 900 MHz core clock, as a drop-in for the 800 MHz
 release. A compact derivative, `bet_part_compact` and `bet_top_compact`,
 implements the 800 MHz block again on the updated kit at 70% starting
-utilization, on a die 21% smaller.
+utilization, on a die 21% smaller. For a functional change in metal only,
+`bet_part_spare` and `bet_top_spare` add generic spare cells to the ECO
+layouts and route every signal net again from M2, and `bet_part_meco` and
+`bet_top_meco` implement release 1.3's revision (the peak halved by a sweep,
+and `DUMP_MASK`) on those spares.
 
 ![The ECO top: eight partitions in two rows around the spine](runs/bet_top_eco.png)
 
@@ -134,7 +138,62 @@ draws no M1 at either compact level. The top keeps release 1.0's strips and
 grid analysis, which now reads the partitions' current where sign-off does
 and tells one grid from another (run record "Early grid analysis").
 
+## Spare base and metal-only revision
+
+The spare levels are the ECO layouts with spare groups in free sites and
+every signal net routed again from M2, placement kept. The metal-only levels
+map the revision's gate-level patch onto those spares and route only the
+changed nets. Figures come from the runs named in the last column: the spare
+levels' layouts of commit 9f7bbb4 (run record "Spare base"), the bump map
+(run record "Staggered bump map") and the metal-only layouts of commit
+70ade05 (run record "Metal-only revision"); the release 1.0 ECO columns are
+the figures above.
+
+| Target | Limit | Partition spare | Top spare | Partition metal-only | Top metal-only | Partition ECO | Top ECO | Run |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks | not run whole; frozen fails (M1 vias) | not run whole; frozen, slack, electrical fail | PASS | PASS | `signoff run`, whole, `--record`; `--only logic,timing,layout` |
+| Setup, SS / hold, FF | 1,250 ps period; 0 | +25.5 / +6.2 ps | +63.0 / +4.9 ps | +19.1 / +6.2 ps | -359.6 / +5.5 ps | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
+| Flat setup, slow / hold, fast, both modes | 0 | | +25.4 / +4.7 ps; shift +113.5 / +4.7 ps | | not met | | +25.3 / +6.2 ps | flat timing script (`spare-flat`) |
+| Clock insertion, flat, slow / typical / fast | at most 595 ps | | 582.3 / 443.2 / 369.2 ps | | 595.4 ps slow | | 576.1 / 438.4 / 365.0 ps | flat timing script |
+| Clock skew, flat, slow / typical / fast | within 100 ps | | 36.7 / 24.5 / 28.0 ps | | | | 36.2 / 23.3 / 25.4 ps | flat timing script |
+| M1 wire | none (routed from M2) | 0 um | 0 um | 0 um | 0 um | | | sign-off `wire_length_M1_um` |
+| Spares | generic groups, 2% to 3% of the partition | 59 groups, 826 spares, 2.90% | 38 groups, 520 spares | 48 used | 101 and 8 flops used | | | spare report |
+| Cell to nearest group, mean / max | about 10.6 um on a 15 um grid | 4.7 / 11.3 um | 10.8 / 151.6 um | | | | | spare report |
+| Cells moved, removed, resized | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | | | sign-off frozen |
+| Masks that differ | metal and via layers only | | | M2 to M6, V1 to V5 | M2 to M7, V1 to V6 | | | layer-by-layer mask comparison |
+| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.286 / 0.397% | 1.239 / 1.644%; sums 1.525 / 2.041% | | | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
+| Bump pads | no two centres closer than 24 um | | 24.38 um (staggered map) | | 24.38 um | | 16 um (released map) | pad-spacing check |
+| Power | 2 mW per SRAM | 58.98 mW | 482.96 mW | | | 58.8 mW | 481.5 mW | sign-off power |
+| Banned instances, SLVT share | none; at most 25% | 0, 0.1% | 0, 0% | 0, 0.1% | | 0, 0.1% | 0, 0% | banned-cell count, SLVT check |
+| Channels, top pins | at most 10 um; release 1.0's order | | 6.48 um; equal | | | | 6.48 um; equal | channel and pin order checks |
+| Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
+| Revised bench, coverage, mutants | 85%, control 70%; 90% | | | pass; 100 / 100%; 90%, 95% | pass; 100 / 99.7%; 96.7%, 80% | | | sign-off bench, coverage, mutants on the revised copy |
+
+![The spare groups (red) over the partition's cells](runs/bet_part_spare_map.png)
+
+Each spare group holds an inverter and a buffer of two drives, NAND2, NOR2,
+AO22, OA22, AOI22, OAI22, XOR2, XNOR2 and two scan flops in the partition
+(one at the top), all LVT, with one tie cell for every input; the mix
+follows the level's own cell statistics. Spare flops sit on the nearest
+ungated clock leaf and in their region's scan chain. The released tops'
+bump maps stay as signed off, with the two rails' 16 um pads 4 um apart
+along each row at 40 um (1.5 um at 35 um in the compact top); the new tops
+take a staggered map with VDD on the offset rows. The revision is a patch in
+`eco/` that `make revision` applies to a copy of the RTL, the model, the
+benches and the cases; the patched model writes the cases' expected beats
+again, and 1,622 beats changed.
+
 ## Status
+
+**Release 1.3, the metal-only revision, is not released.** This README's
+spare and metal-only figures come from the commits named in the section
+above, and the files from commit HEAD of main at the time of writing
+(records in `runs/`). Both spare levels give SIGNOFF PASS in whole runs
+recorded with `--record`, and every own check passes on their layouts. The
+metal-only partition meets timing and passes every check of
+`--only logic,timing,layout` but the frozen check with M1 held; the
+metal-only top misses setup by 360 ps. No release run has been made of the
+twelve levels.
 
 **Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
 figures above come from its layouts of commit c91d71a, and both compact
@@ -176,6 +235,25 @@ applicable in such a clone, which has no copy of the locked limits beside
 it; it passes in the recorded runs.
 
 Closed:
+- The spare base: both spare levels signed off at 1,250 ps on the updated
+  kit with every 1.0 target held, no base cell moved, removed or resized,
+  no M1 wire, 2.90% of the partition's cells in 59 spare groups, scan
+  shift through all 19 chains and the clock's insertion at 582.3 ps (run
+  record "Spare base").
+- The staggered bump map of the new tops: no two pad centres closer than
+  24 um, nine pads of each rail over each bank strip, none over the die's
+  edge; the pad-spacing check fails on the released maps (run record
+  "Staggered bump map").
+- The revision's RTL, model, benches and cases as patches applied to a
+  copy; sign-off's bench, coverage and mutants pass on the revised copy at
+  both metal-only levels; the released cases' 1,622 changed beats are
+  listed (run record "Metal-only revision").
+- The partition's metal-only patch: cut found by proof, 48 spare cells,
+  proven equal to the revised RTL, routed with every other net held, setup
+  +19.1 ps at sign-off.
+- CI runs the early sign-off of all twelve levels and took 939 s on a clean
+  clone (run record "Continuous integration in parts"); its part runner was
+  seen failing on a failing check of the project.
 - The compact derivative: both levels signed off at 1,250 ps on the updated
   kit at 70.1% starting utilization, on outlines of 9,411 and 92,164 um2,
   with every own check passing and its hand-off set read back within 2.4 ps
@@ -209,19 +287,40 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
+- The metal-only top misses setup by 360 ps at the slow corner, with 61
+  pins over the slew limit and the flat insertion at 595.4 ps: its patch
+  chains the next-set-bit terms serially across the spine (three mappings
+  of the first gate file read -2,018, -710 and -415 ps). A parallel form
+  is being written.
+- Sign-off's frozen check with M1 held fails at both metal-only levels (101
+  and 201 items): it counts a V1 via onto an M1 pin as an M1 change, and the
+  spare base gave the spare outputs no via, while the new nets reach some
+  moved pins at other access points. The M1 mask compares equal.
+- The project's equivalence checker gives no verdict on the top, patched or
+  not; the top's patch rests on the project's own miter and on sign-off's
+  equiv and rtl checks.
+- Neither metal-only level has had a whole sign-off run, DRC, LVS, the
+  hand-off set or its read-back; `make handoff` does not yet write the spare
+  or metal-only sets, and `make signoff` does not yet build or judge the
+  four new levels.
+- The spare top's north strip, with the 903 report-port buffers, has no
+  spare group (151.6 um from the nearest).
+- The released tops' bump maps (4 um between pads at 40 um, 1.5 um in the
+  compact top at 35 um) stay as signed off; the chip's bump rules are not
+  given. The staggered map's VDD edge rows sit flush with the die's edges.
+- The spare flops changed the polarity of scan chains 16 and 17, which
+  stored tester patterns must follow.
 - The compact derivative's bump map puts the two rails' 16 um pads 17.5 um
-  apart along a row at its 35 um pitch, 1.5 um between pads. The chip's bump
-  rules are not given, and a staggered map was not analysed.
+  apart along a row at its 35 um pitch, 1.5 um between pads.
 - The compact partition's two-row bank arrangement was not built, since the
   single row routed; the global route of the single row passed through
   overflow over the banks in its early rounds before it closed.
 - The compact levels' layout deck also ran on a sample of windows: 189 of
   the top's 945 and 36 of the partition's 96.
 - The early grid analysis read within 0.1 points of sign-off on the grade
-  and compact tops, and it takes the partitions' power from the flow, not
-  from their sign-off runs (51.7 mW against 58.79 mW a compact partition).
-- CI's part runner was seen failing on a failing part, but no trial ran with
-  a failing check of the project.
+  and compact tops and 0.11 points above it on the ECO top; it can take the
+  partitions' signed-off power (`PARTITION_SIGNOFF_POWER`), which did not
+  narrow the gap.
 - The grade's layout deck runs on a sample of windows, as the release's
   does: 234 of the top's 1,170 and 36 of the partition's 140. The one marker
   that it found (V0.M1.AUX.3, a router M1 wire along a cell pin) was mended
@@ -269,8 +368,10 @@ only. `make ci` is the test command: it runs the reference model's unit
 tests, the testbench, the four-state reset check, sign-off's bench checks at
 four configurations and its mutants at both release 1.0 levels, the
 placements of every level but the ECOs with their equivalence proofs,
-floorplan checks and feed-point freshness checks, and the early sign-off run
-of all eight levels, the ECO levels on their netlists. `scripts/run_parts.sh`
+floorplan checks and feed-point freshness checks, the revised copy's model
+tests and benches, the revised synthesis, the pad-spacing check, and the
+early sign-off run of all twelve levels, the ECO, spare and metal-only
+levels on their netlists. `scripts/run_parts.sh`
 runs these parts side by side within the machine's cores, each at a pinned
 thread count. `.ci/run` installs what the tests import and calls it.
 
@@ -286,13 +387,18 @@ thread count. `.ci/run` installs what the tests import and calls it.
 | `make grade-checks`, `make grade-paths` | the project's own checks of the grade's layouts, and its worst paths by group |
 | `make compact-part`, `make compact-top` | the compact derivative's levels under `build/bet_part_compact` and `build/bet_top_compact` |
 | `make compact-checks`, `make compact-paths`, `make compact-pitch-study` | the project's own checks of the compact layouts, their worst paths by group, and the bump pitch study |
+| `make revision`, `make revised-synth` | the revision's patched copy under `build/revision` with its changed-beat list, and the revised RTL's netlists |
+| `make spare`, `make spare-checks`, `make spare-maps` | the spare levels under `build/bet_part_spare` and `build/bet_top_spare`, their own checks and spare report, and the spare maps |
+| `make meco`, `make meco-checks`, `make meco-masks` | the metal-only levels under `build/bet_part_meco` and `build/bet_top_meco`, their own checks, and the list of masks that differ from the spare base |
+| `make spare-power-sources`, `make spare-pads`, `make spare-top-power` | the staggered map's feed points, its pad-spacing check, and its early grid analysis |
 | `make handoff`, `make handoff-check` | the frozen, ECO, grade and compact hand-off sets under `build/handoff`, and their read-back |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
 not contain: `signoff run signoff/NAME.toml` for `bet_part`, `bet_top`,
 `bet_part_eco`, `bet_top_eco`, `bet_part_900`, `bet_top_900`,
-`bet_part_compact` and `bet_top_compact`, in that order. Only SIGNOFF PASS is signed
+`bet_part_compact`, `bet_top_compact`, `bet_part_spare`, `bet_top_spare`,
+`bet_part_meco` and `bet_top_meco`, in that order. Only SIGNOFF PASS is signed
 off. Open items stand in `signoff/pending` with their figures; it is empty.
 
 The synthesis, layout, simulation and equivalence tools, their versions and
