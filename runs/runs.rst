@@ -394,6 +394,66 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Release 1.2 run
+   * - 32
+     - 9f7bbb4
+     - partition spare base
+     - sign-off, whole
+     - +25.5
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 23,472 and 885 spares
+     - 
+     - Spare base
+   * - 33
+     - 9f7bbb4
+     - top spare base
+     - sign-off, whole; flat timing
+     - +63.0; flat +25.4
+     - 0
+     - +4.9; flat +4.7
+     - 
+     - 0
+     - 558 spares added
+     - 
+     - Spare base
+   * - 34
+     - 70ade05
+     - partition metal-only
+     - sign-off, logic, timing and layout
+     - +19.1
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 48 spares used
+     - 
+     - Metal-only revision
+   * - 35
+     - 70ade05
+     - top metal-only
+     - sign-off, logic, timing and layout
+     - -359.6
+     - 
+     - +5.5
+     - 
+     - 0
+     - 103 spares used
+     - 
+     - Metal-only revision
+   * - 36
+     - 71d353a
+     - all twelve levels
+     - CI on a clean clone, 939 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Continuous integration in parts
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),
