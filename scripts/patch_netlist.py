@@ -55,7 +55,8 @@ def read_patch(path):
                 kind, name = fields[1], fields[2]
                 if kind not in PINS:
                     sys.exit("%s: %s is no spare kind" % (where, kind))
-                pins = dict(field.split("=", 1) for field in fields[3:])
+                # at=SPARE names the spare that the layout keeps for the cell
+                pins = dict(field.split("=", 1) for field in fields[3:] if not field.startswith("at="))
                 if sorted(pins) != sorted(PINS[kind]):
                     sys.exit("%s: %s takes pins %s" % (where, kind, " ".join(PINS[kind])))
                 cells.append((kind, name, pins))

@@ -25,9 +25,11 @@ proc kind_of_master {name} {
   return ""
 }
 
-# cell KIND NAME PIN=NET ..., move INSTANCE PIN OLD NEW and flop SPARE REGISTER D=NET
+# cell KIND NAME PIN=NET ... [at=SPARE], move INSTANCE PIN OLD NEW and flop
+# SPARE REGISTER D=NET; a cell with at= keeps the spare it names
 proc read_gate_file {path} {
   set channel [open $path]
+  set ::pinned_spares {}
   set cells {}
   set moves {}
   set flops {}
@@ -47,6 +49,10 @@ proc read_gate_file {path} {
         }
         set pins {}
         foreach field [lrange $fields 3 end] {
+          if {[regexp {^at=(\S+)$} $field -> spare]} {
+            dict set ::pinned_spares $name $spare
+            continue
+          }
           if {![regexp {^([A-Z0-9]+)=(\S+)$} $field -> pin net]} {
             error "$where: can't read $field"
           }
@@ -537,6 +543,37 @@ proc map_patch_cells {cells links occupancy slacks avoid} {
   set passed_over {}
   set mapped {}
   set places {}
+
+  # named spares first; one that is taken, avoided or unreachable gives way
+  # to the nearest free spare of its kind
+  dict for {name spare_name} $::pinned_spares {
+    set kind [dict get $kinds $name]
+    set wanted [find_inst $spare_name]
+    if {[kind_of_master [[$wanted getMaster] getName]] ne $kind} {
+      error "$name is a $kind, $spare_name is not"
+    }
+    set best {}
+    foreach spare [dict get $free $kind] {
+      if {![spare_reachable $spare [dict get $pins_of $name] $occupancy]} {
+        continue
+      }
+      set gap [manhattan [inst_centre $wanted] [inst_centre $spare]]
+      if {![llength $best] || $gap < [lindex $best 0]} {
+        set best [list $gap $spare]
+      }
+    }
+    if {![llength $best]} {
+      error "no free spare of kind $kind has M2 tracks free for the nets of $name"
+    }
+    set spare [lindex $best 1]
+    if {$spare ne $wanted} {
+      puts "$name takes [$spare getName] in place of $spare_name"
+    }
+    dict set mapped $name $spare
+    dict set places $name [inst_centre $spare]
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $spare]
+  }
+
   while {[dict size $mapped] < [llength $cells]} {
     set guesses $places
     for {set round 0} {$round < 20} {incr round} {
@@ -1133,7 +1170,7 @@ proc refine_mapping {cells mapped patch links occupancy avoid} {
     set moved 0
     lassign [estimate_patch $patch $places $masters] worst slacks
     foreach name [lindex $patch 1] {
-      if {[dict get $slacks $name] >= 0} {
+      if {[dict get $slacks $name] >= 0 || [dict exists $::pinned_spares $name]} {
         continue
       }
       set kind [dict get $kinds $name]
@@ -1151,7 +1188,8 @@ proc refine_mapping {cells mapped patch links occupancy avoid} {
       foreach item [lrange [lsort -real -index 0 $nearby] 0 24] {
         set spare [lindex $item 1]
         set other [expr {[dict exists $owner [$spare getName]] ? [dict get $owner [$spare getName]] : ""}]
-        if {$other ne "" && [dict get $masters $name] ni [masters_for $kind [lindex [dict get $links $other] 2]]} {
+        if {$other ne "" && ([dict exists $::pinned_spares $other] ||
+            [dict get $masters $name] ni [masters_for $kind [lindex [dict get $links $other] 2]])} {
           continue
         }
         set fits 1
