@@ -124,13 +124,17 @@ layouts:
 	$(MAKE) eco
 	$(MAKE) grade-top
 	$(MAKE) compact-top
+	$(MAKE) spare
+	$(MAKE) revision revised-synth
+	$(MAKE) meco
 
 # an open item ends the command's run with exit 0, so each level's verdict is
 # read from its last line, and only SIGNOFF PASS counts
 signoff: layouts
 	mkdir -p build/logs
 	failed=""; \
-	for level in $(PART) bet_top $(PART)_eco bet_top_eco $(PART)_900 bet_top_900 $(PART)_compact bet_top_compact; do \
+	for level in $(PART) bet_top $(PART)_eco bet_top_eco $(PART)_900 bet_top_900 $(PART)_compact bet_top_compact \
+	  $(PART)_spare bet_top_spare $(PART)_meco bet_top_meco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/logs/signoff.$$level.log || true; \
 	  tail -1 build/logs/signoff.$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
@@ -138,8 +142,10 @@ signoff: layouts
 	$(MAKE) -k eco-checks 2>&1 | tee build/logs/eco-checks.log || failed="$$failed eco-checks"; \
 	$(MAKE) -k grade-checks 2>&1 | tee build/logs/grade-checks.log || failed="$$failed grade-checks"; \
 	$(MAKE) -k compact-checks 2>&1 | tee build/logs/compact-checks.log || failed="$$failed compact-checks"; \
+	$(MAKE) -k spare-checks 2>&1 | tee build/logs/spare-checks.log || failed="$$failed spare-checks"; \
+	$(MAKE) -k meco-checks 2>&1 | tee build/logs/meco-checks.log || failed="$$failed meco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: all eight levels and the own checks pass"
+	echo "make signoff: all twelve levels and the own checks pass"
 
 # the specification's targets that sign-off does not measure
 own-checks: part-checks top-checks bet_top-flat bet_top-scan reset-x-final
