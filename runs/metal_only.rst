@@ -166,5 +166,56 @@ base, so every used spare output adds one, and some moved pins are reached
 at another access point than their old via's. The partition has 101 such
 changes and the top 201; the M1 mask itself compares equal.
 
-Not run: whole sign-off, DRC and LVS of either metal-only level, the
+Whole sign-off of the partition
+-------------------------------
+
+A whole run of ``bet_part_meco`` (without ``--record``) on the layout of
+commit 70ade05 passed 28 checks, DRC, LVS, the gate-level simulation with
+the revised bench, coverage and mutants among them, and failed two:
+
+.. code-block:: text
+
+   FAIL  frozen       layer/M1: 101 changes
+   ERROR record       runs/signoff.csv has no row for bet_part_meco
+   figures: setup_slack_ns=0.019063 hold_slack_ns=0.006196 power_mw=59.003 ir_drop_pct 0.397
+   SIGNOFF FAIL bet_part_meco (not signed off): 28 passed; failed: frozen, record
+
+Second form of the top's patch
+------------------------------
+
+The second gate file puts each mask flop beside its partition's select
+registers, computes the next-partition and last terms as a three-level
+prefix at each select cluster with two buffered wires across the spine per
+hop, and forms the mask's next value in the west, buffered east to the
+flop. It has 124 spare cells and 8 spare flops, and a cell line may name
+its spare (``at=SPARE``). It was proven equal to the revised RTL (9,553
+registers paired), and a control with one wrong input failed.
+
+.. list-table:: Top, slow corner
+   :header-rows: 1
+
+   * - Form
+     - Router setup
+     - Sign-off setup
+     - Pins over the slew limit
+     - Worst path
+   * - first (commit 71d353a)
+     - -378.1 ps
+     - -359.6 ps
+     - 61, worst 618 ps
+     - ``u_apb_cdc.held_address[2]`` to ``u_regs.dump_mask[7]``
+   * - second (commit after 70ade05)
+     - -275.6 ps
+     - -278.5 ps
+     - 29, worst 473 ps
+     - ``u_regs.dump_mask[1]`` to ``u_dump.pending``
+
+The second form's misses come from the lowest-set-bit term, which is still
+a serial chain of seven ANDs zigzagging across seven groups and feeds the
+mask's zero test back to ``u_dump.pending`` at x 39 um, from the write
+enable's fanout of eight on a NOR2x1, and from long D-side wires to mask
+bits 6 and 7. Shift mode also misses 3 ps from ``rst_n`` to
+``u_regs.dump_mask[7]``.
+
+Not run: whole sign-off of the top, DRC and LVS of the metal-only top, the
 hand-off read-back, and the top's own checks.

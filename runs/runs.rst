@@ -454,6 +454,30 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Continuous integration in parts
+   * - 37
+     - 70ade05
+     - partition metal-only
+     - sign-off, whole
+     - +19.1
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 48 spares used
+     - 
+     - Metal-only revision
+   * - 38
+     - second gate file, after 70ade05
+     - top metal-only
+     - sign-off, slack and electrical
+     - -278.5
+     - -1,052
+     - 
+     - 
+     - 0
+     - 124 spares and 8 flops used
+     - 
+     - Metal-only revision
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -151,8 +151,8 @@ the figures above.
 
 | Target | Limit | Partition spare | Top spare | Partition metal-only | Top metal-only | Partition ECO | Top ECO | Run |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks | not run whole; frozen fails (M1 vias) | not run whole; frozen, slack, electrical fail | PASS | PASS | `signoff run`, whole, `--record`; `--only logic,timing,layout` |
-| Setup, SS / hold, FF | 1,250 ps period; 0 | +25.5 / +6.2 ps | +63.0 / +4.9 ps | +19.1 / +6.2 ps | -359.6 / +5.5 ps | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
+| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks | FAIL: 28 passed; frozen (M1 vias), record | not run whole; frozen, slack, electrical fail | PASS | PASS | `signoff run`, whole, `--record`; `--only logic,timing,layout` |
+| Setup, SS / hold, FF | 1,250 ps period; 0 | +25.5 / +6.2 ps | +63.0 / +4.9 ps | +19.1 / +6.2 ps | -278.5 ps / not read (first form -359.6 / +5.5 ps) | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
 | Flat setup, slow / hold, fast, both modes | 0 | | +25.4 / +4.7 ps; shift +113.5 / +4.7 ps | | not met | | +25.3 / +6.2 ps | flat timing script (`spare-flat`) |
 | Clock insertion, flat, slow / typical / fast | at most 595 ps | | 582.3 / 443.2 / 369.2 ps | | 595.4 ps slow | | 576.1 / 438.4 / 365.0 ps | flat timing script |
 | Clock skew, flat, slow / typical / fast | within 100 ps | | 36.7 / 24.5 / 28.0 ps | | | | 36.2 / 23.3 / 25.4 ps | flat timing script |
@@ -185,15 +185,15 @@ again, and 1,622 beats changed.
 
 ## Status
 
-**Release 1.3, the metal-only revision, is not released.** This README's
-spare and metal-only figures come from the commits named in the section
-above, and the files from commit HEAD of main at the time of writing
+**Release 1.3, the metal-only revision, is not released.** The spare and
+metal-only figures come from the commits named in the section above
 (records in `runs/`). Both spare levels give SIGNOFF PASS in whole runs
-recorded with `--record`, and every own check passes on their layouts. The
-metal-only partition meets timing and passes every check of
-`--only logic,timing,layout` but the frozen check with M1 held; the
-metal-only top misses setup by 360 ps. No release run has been made of the
-twelve levels.
+recorded with `--record`, and every own check passes on their layouts. A
+whole sign-off run of the metal-only partition passed 28 checks, DRC, LVS
+and the revised bench's gate-level simulation among them, and failed the
+frozen check with M1 held (and the record, since it was run without
+`--record`). The metal-only top misses setup by 278.5 ps. No release run
+has been made of the twelve levels.
 
 **Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
 figures above come from its layouts of commit c91d71a, and both compact
@@ -287,11 +287,11 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- The metal-only top misses setup by 360 ps at the slow corner, with 61
-  pins over the slew limit and the flat insertion at 595.4 ps: its patch
-  chains the next-set-bit terms serially across the spine (three mappings
-  of the first gate file read -2,018, -710 and -415 ps). A parallel form
-  is being written.
+- The metal-only top misses setup at the slow corner: -278.5 ps with 29
+  pins over the slew limit in the patch's second form (first form -359.6 ps
+  and 61 pins, flat insertion 595.4 ps). The second form still chains the
+  lowest-set-bit term serially across the spine, and its write enable and
+  long D-side wires are weakly driven (run record "Metal-only revision").
 - Sign-off's frozen check with M1 held fails at both metal-only levels (101
   and 201 items): it counts a V1 via onto an M1 pin as an M1 change, and the
   spare base gave the spare outputs no via, while the new nets reach some
