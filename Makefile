@@ -301,6 +301,7 @@ handoff: layouts
 	$(MAKE) bet_top-own-views $(TOP_ECO_VIEWS) build/bet_top/flat/bet_top.spef build/bet_top/flat/bet_part.spef \
 	  $(TOP_ECO)/flat/bet_top.spef $(TOP_ECO)/flat/bet_part.spef
 	$(MAKE) grade-top-views compact-top-views
+	$(MAKE) $(SPARE_TOP_VIEWS) spare-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,$(PART),$(PART_BUILD),$(PART_VIEWS),build/bet_top/flat)
 	$(call handoff_level,frozen,bet_top,build/bet_top,build/bet_top/views,build/bet_top/flat)
@@ -310,9 +311,11 @@ handoff: layouts
 	$(call handoff_level,grade,bet_top,$(GRADE_TOP),$(GRADE_TOP)/views,$(GRADE_FLAT))
 	$(call handoff_level,compact,$(PART),$(COMPACT_PART),$(COMPACT_PART)/views,$(COMPACT_FLAT))
 	$(call handoff_level,compact,bet_top,$(COMPACT_TOP),$(COMPACT_TOP)/views,$(COMPACT_FLAT))
+	$(call handoff_level,spare,$(PART),build/bet_part_spare,build/bet_part_spare/views,build/bet_top_spare/flat)
+	$(call handoff_level,spare,bet_top,build/bet_top_spare,build/bet_top_spare/views,build/bet_top_spare/flat)
 	$(call handoff_grade_sdc,$(PART))
 	$(call handoff_grade_sdc,bet_top)
-	for set in frozen eco grade compact; do \
+	for set in frozen eco grade compact spare; do \
 	  (cd $(HANDOFF)/$$set && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS); \
 	  cat $(HANDOFF)/$$set/SHA256SUMS; \
 	done
@@ -327,11 +330,14 @@ READBACK_MARGIN := 15
 
 handoff-check:
 	failed=0; \
-	for set in frozen eco grade compact; do \
+	for set in frozen eco grade compact spare; do \
 	  kit=""; logs=build/bet_top/logs; \
 	  if [ $$set = eco ]; then kit=KIT_DIR=$(KIT_UPDATE); logs=$(TOP_ECO)/logs; fi; \
 	  if [ $$set = grade ]; then kit="GRADE=900 KIT_DIR=$(KIT_UPDATE) READBACK_SDC=bet_top_900.func.sdc"; logs=$(GRADE_LOGS); fi; \
 	  if [ $$set = compact ]; then kit="DERIVATIVE=compact KIT_DIR=$(KIT_UPDATE)"; logs=$(COMPACT_TOP)/logs; fi; \
+	  if [ $$set = spare ]; then \
+	    kit="KIT_DIR=$(KIT_UPDATE) PART_REPORT=build/signoff/$(PART)_spare/report.json"; logs=build/bet_top_spare/logs; \
+	  fi; \
 	  for corner in slow typical fast; do \
 	    log=$(HANDOFF)/readback.$$set.$$corner.log; \
 	    env $$kit HANDOFF_SET=$(HANDOFF)/$$set READBACK_CORNER=$$corner READBACK_MARGIN=$(READBACK_MARGIN) \

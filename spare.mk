@@ -137,3 +137,12 @@ spare-maps: $(SPARE_PART)/6_final.def $(SPARE_TOP)/6_final.def $(SPARE_PART)/vie
 	python3 scripts/spare_map.py --setup $(SPARE_PART_SETUP) --def $(SPARE_PART)/6_final.def --output $(SPARE_PART)/spare_map.png
 	python3 scripts/spare_map.py --setup $(SPARE_PART_SETUP) --lef $(SPARE_PART)/views/bet_part.lef \
 	  --def $(SPARE_TOP)/6_final.def --scale 3 --output $(SPARE_TOP)/spare_map.png
+
+# the spare top's own views for the hand-off, one corner a session
+SPARE_TOP_VIEWS := $(addprefix $(SPARE_TOP)/views/bet_top.,lef slow.lib typical.lib fast.lib)
+
+$(SPARE_TOP)/views/bet_top.%.lib: $(SPARE_TOP)/6_final.odb flow/bet_top/eco_views.tcl constraints/bet_top.views.sdc \
+  constraints/bet_top.common.sdc $(SPARE_PART_VIEWS)
+	VIEW_LEVEL=spare VIEW_CORNER=$* $(call place_and_route,flow/bet_top/eco_views.tcl,$(SPARE_TOP)/logs/own_views_$*.log)
+
+$(SPARE_TOP)/views/bet_top.lef: $(SPARE_TOP)/views/bet_top.slow.lib ;

@@ -181,3 +181,31 @@ corner:
 
 Insertion is 582.3 ps against the 595 ps limit (576.1 ps on the kit-update
 layouts), so the spare flops took 6.2 ps of the 18.9 ps margin.
+
+Hand-off
+--------
+
+``make handoff`` writes the spare set (GDS, netlists, SPEF from the flat
+runs' extraction, SDC by mode, the partition's LEF and Liberty per corner
+and the top's own views, ``VIEW_LEVEL=spare`` of the ECO views script). Its
+read-back was run by hand with the same commands on the layouts above. The
+top's abstract timing alone read 63.0 ps of setup at the slow corner against
+25.4 ps flat and failed, since the flat worst path lies inside the
+partition, which an abstract hides. The read-back now takes the partition's
+own worst slack of the corner from its sign-off report beside the top's
+(``PART_REPORT``, for the spare set), and fails on a report without the
+figure:
+
+.. code-block:: text
+
+   readback: setup 25.5 ps with the abstract, 25.4 ps flat, +0.1 ps apart (margin 15)
+   readback: hold 25.3 ps with the abstract, 25.4 ps flat, -0.1 ps apart (margin 15)
+   readback: PASS at the slow corner
+   readback: setup 240.8 ps with the abstract, 240.5 ps flat, +0.3 ps apart (margin 15)
+   readback: PASS at the typical corner
+   readback: setup 323.3 ps with the abstract, 320.6 ps flat, +2.7 ps apart (margin 15)
+   readback: hold 4.9 ps with the abstract, 4.7 ps flat, +0.2 ps apart (margin 15)
+   readback: PASS at the fast corner
+
+The released sets' read-back keeps the abstract alone, as released; whole
+``make handoff`` was not run in this session.

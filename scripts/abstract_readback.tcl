@@ -48,6 +48,26 @@ if {![regexp "flat: $corner corner, setup WNS (\\S+) ps TNS \\S+ ps, hold WNS (\
   puts "readback: FAIL, no $corner figures in $::env(FLAT_LOG)"
   exit 1
 }
+# the abstract hides the partition's own paths, so where its sign-off report
+# is given, its worst slack of the corner stands beside the top's
+if {[info exists ::env(PART_REPORT)]} {
+  package require json
+  set channel [open $::env(PART_REPORT)]
+  set figures [dict get [json::json2dict [read $channel]] figures]
+  close $channel
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  foreach name {setup hold} {
+    set key ${name}_slack_func_${tag}_ns
+    if {![dict exists $figures $key]} {
+      puts "readback: FAIL, no $key in $::env(PART_REPORT)"
+      exit 1
+    }
+    set inside [expr {1000.0 * [dict get $figures $key]}]
+    puts [format "readback: %s %.1f ps inside the partition, from its sign-off" $name $inside]
+    set $name [expr {min([set $name], $inside)}]
+  }
+}
+
 set failed 0
 foreach {name view flat} [list setup $setup $flat_setup hold $hold $flat_hold] {
   set gap [expr {$view - $flat}]

@@ -4,10 +4,15 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 }
 set_thread_count $thread_count
 
-# updated kit, and the partition's views from its own ECO
+# updated kit, and the partition's views from the same level (the ECO, or
+# a level built on it such as the spare base)
+set level eco
+if {[info exists ::env(VIEW_LEVEL)]} {
+  set level $::env(VIEW_LEVEL)
+}
 set kit_dir build/kit_update
-set partition_views build/${partition}_eco/views
-set eco_dir build/${design}_eco
+set partition_views build/${partition}_$level/views
+set eco_dir build/${design}_$level
 
 # one corner a session, so the view keeps its own clock-to-output
 set corner $::env(VIEW_CORNER)
