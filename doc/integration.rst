@@ -259,3 +259,35 @@ partitions, and the west edge holds the APB, dump, scan, reset and clock
 pins in release 1.0's order between the heights that the smaller die gives
 them. ``make handoff-check`` reads the compact set back as it does the
 others.
+
+The spare base
+~~~~~~~~~~~~~~
+
+The spare set, ``build/handoff/spare``, is the ECO design with spare cells
+in free sites and every signal net routed again from M2. It drops into the
+place of the ECO set: die, partition places, pins, their order, constraints
+and port timing are the same. Three things differ for the chip:
+
+- The bump map is staggered. VSS keeps the released rows and VDD takes the
+  rows between them and one row at each die edge, so that no two pad
+  centres are closer than 24 um. The east VDD column has no pad. The chip's
+  bump rules should be checked against the edge rows, which sit flush with
+  the die's north and south edges.
+- The spare flops are in the scan chains. Each partition chain holds 2,921
+  or 2,920 flops with its polarity kept, and the top's chains 16 and 17
+  hold 4,741 and 4,742 flops and changed polarity, so stored tester
+  patterns must be generated again.
+- Spare cells are named ``spare_<group>_<kind>_<n>``, with their inputs on
+  the group's tie cell and their outputs open, and are not part of the
+  function.
+
+``make handoff-check`` reads the spare set back with the partition's own
+worst slack, from its sign-off report, beside the abstract's.
+
+The metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's revision (the interface specification, section "Revision in
+release 1.3") is built on the spare base in metal and via layers only. Its
+set is not delivered yet: the metal-only top does not meet timing. Firmware
+tells the revision by reading 0x01C, which reads 0 on releases 1.0 to 1.2.
