@@ -167,6 +167,7 @@ the figures above.
 | Banned instances, SLVT share | none; at most 25% | 0, 0.1% | 0, 0% | 0, 0.1% | | 0, 0.1% | 0, 0% | banned-cell count, SLVT check |
 | Channels, top pins | at most 10 um; release 1.0's order | | 6.48 um; equal | | | | 6.48 um; equal | channel and pin order checks |
 | Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
+| Hand-off read-back | within 15 ps of flat | | 2.7 ps at most | | | | | read-back of the spare set (run record "Spare base") |
 | Revised bench, coverage, mutants | 85%, control 70%; 90% | | | pass; 100 / 100%; 90%, 95% | pass; 100 / 99.7%; 96.7%, 80% | | | sign-off bench, coverage, mutants on the revised copy |
 
 ![The spare groups (red) over the partition's cells](runs/bet_part_spare_map.png)
