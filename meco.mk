@@ -7,7 +7,7 @@ MECO_SPARE_PART := build/bet_part_spare
 MECO_SPARE_TOP := build/bet_top_spare
 MECO_PART_SETUP := flow/bet_part/setup.tcl
 MECO_TOP_SETUP := flow/bet_top/setup.tcl
-MECO_FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/metal/patch.tcl
+MECO_FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/metal/spare.tcl flow/metal/patch.tcl
 MECO_CORNERS := slow typical fast
 MECO_PART_VIEWS := $(MECO_PART)/views/bet_part.lef $(foreach corner,$(MECO_CORNERS),$(MECO_PART)/views/bet_part.$(corner).lib)
 MECO_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
@@ -36,7 +36,7 @@ $(MECO_PART)/5_route.def: $(MECO_SPARE_PART)/6_final.odb $(MECO_SPARE_PART)/6_fi
 	mkdir -p $(MECO_PART)/logs
 	$(call map_and_route,bet_part,$(MECO_PART))
 
-$(MECO_PART)/5_1_patch.def $(MECO_PART)/patch_nets.txt $(MECO_PART)/patch_map.txt: $(MECO_PART)/5_route.def ;
+$(MECO_PART)/5_1_patch.def $(MECO_PART)/patch_nets.txt $(MECO_PART)/patch_map.txt $(MECO_PART)/pin_vias.txt: $(MECO_PART)/5_route.def ;
 
 $(MECO_PART)/6_final.odb: $(MECO_PART)/5_route.def flow/bet_part/meco_final.tcl flow/lib/stream_gds.py
 	$(call place_and_route,flow/bet_part/meco_final.tcl,$(MECO_PART)/logs/6_final.log)

@@ -30,7 +30,7 @@ $(SPARE_PART)/5_1_spare.odb: build/bet_part_eco/6_final.odb $(SPARE_PART)/spare_
   $(SPARE_PART_SETUP) $(wildcard constraints/bet_part.*.sdc) $(SPARE_FLOW_LIB)
 	$(call place_and_route,flow/bet_part/spare.tcl,$(SPARE_PART)/logs/5_1_spare.log)
 
-$(SPARE_PART)/5_route.odb: $(SPARE_PART)/5_1_spare.odb flow/bet_part/spare_route.tcl
+$(SPARE_PART)/5_route.odb: $(SPARE_PART)/5_1_spare.odb flow/bet_part/spare_route.tcl $(SPARE_FLOW_LIB)
 	$(call place_and_route,flow/bet_part/spare_route.tcl,$(SPARE_PART)/logs/5_route.log)
 
 $(SPARE_PART)/6_final.odb: $(SPARE_PART)/5_route.odb flow/bet_part/spare_final.tcl flow/lib/stream_gds.py

@@ -2,6 +2,7 @@ source flow/bet_part/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
+source flow/metal/spare.tcl
 source flow/metal/patch.tcl
 set_thread_count $thread_count
 
@@ -47,6 +48,13 @@ report_mapping $cells $links $mapped $meco_dir/patch_map.txt
 # connections
 set changed [apply_patch $cells $moves $flops $mapped]
 write_lines $meco_dir/patch_nets.txt $changed
+
+# the base's V1 vias on the touched pins, which the route must land on, and
+# the nets of the used spare outputs, which have no pin left
+set vias [pin_vias $changed]
+write_pin_vias $meco_dir/pin_vias.txt $vias
+set removed [remove_empty_nets $changed]
+puts "patch: [llength $vias] V1 vias of the base on the pins of the changed nets, [llength $removed] empty nets removed"
 puts "patch: [llength $cells] spare cells, [llength $guarded] of them buffers on read nets,\
   [llength $moves] moved pins, [llength $flops] spare flops, [llength $changed] changed nets"
 save_stage $meco_dir/5_1_patch

@@ -84,7 +84,7 @@ proc read_gate_file {path} {
   list $cells $moves $flops
 }
 
-# spares whose output is still open, by kind, but for those to avoid
+# spares whose output drives nothing yet, by kind, but for those to avoid
 proc free_spares {avoid} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -95,7 +95,8 @@ proc free_spares {avoid} {
     if {$kind eq "" || $kind eq "flop"} {
       continue
     }
-    if {[[$inst findITerm Y] getNet] eq "NULL"} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([$net getName] eq "[$inst getName]_out" && [llength [$net getITerms]] == 1)} {
       dict lappend found $kind $inst
     }
   }
@@ -1273,4 +1274,152 @@ proc better_score {trial current} {
   lassign $trial worst total
   lassign $current current_worst current_total
   expr {$worst > $current_worst + 0.5 || ($worst > $current_worst - 0.5 && $total > $current_total + 0.5)}
+}
+
+
+# the V1 vias of the spare base on the pins of the changed nets, found in
+# the changed nets' wiring before it is removed, each with the M2 patches
+# drawn at it, and the pin it stands on now: a moved pin keeps the via of
+# its old net, a spare input the via of its tie net and a spare output the
+# via of its own net
+proc pin_vias {names} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach name $names {
+    foreach iterm [[find_net $name] getITerms] {
+      lappend candidates [list $iterm [pin_boxes $iterm]]
+    }
+  }
+  set found {}
+  set stray 0
+  foreach name $names {
+    set wire [[find_net $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set vias {}
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getName] eq "VIA12"} {
+        lappend vias $point
+      } elseif {$op == $odb::dbWireDecoder_RECT && [[$decoder getLayer] getName] eq "M2"} {
+        dict lappend patches $point [$decoder getRect]
+      }
+    }
+    foreach via $vias {
+      lassign $via x y
+      set owner {}
+      foreach candidate $candidates {
+        lassign $candidate iterm boxes
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set owner $iterm
+            break
+          }
+        }
+        if {$owner ne ""} {
+          break
+        }
+      }
+      if {$owner eq ""} {
+        incr stray
+        continue
+      }
+      set rects [expr {[dict exists $patches $via] ? [dict get $patches $via] : {}}]
+      lappend found [list [[$owner getInst] getName] [[$owner getMTerm] getName] $x $y $rects]
+    }
+  }
+  if {$stray} {
+    error "$stray V1 vias of the changed nets stand on no pin of them"
+  }
+  return $found
+}
+
+# the base's V1 vias, with their M2 patches, laid into the wiring of the net
+# that each pin is on now, for the router to reach from M2
+proc draw_pin_vias {vias} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set via [$tech findVia VIA12]
+  set by_net {}
+  foreach item $vias {
+    lassign $item instance pin x y rects
+    set iterm [[find_inst $instance] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$instance/$pin is on no net"
+    }
+    dict lappend by_net [[$iterm getNet] getName] [list $x $y $rects]
+  }
+  dict for {name stubs} $by_net {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach stub $stubs {
+      lassign $stub x y rects
+      $encoder newPath [$tech findLayer M1] ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia $via
+      foreach rect $rects {
+        $encoder newPath [$tech findLayer M2] ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect {*}$rect
+      }
+    }
+    $encoder end
+  }
+  return [dict size $by_net]
+}
+
+proc write_pin_vias {path vias} {
+  write_lines $path [lmap item $vias {join $item "\t"}]
+}
+
+proc read_pin_vias {path} {
+  lmap line [read_lines $path] {split $line "\t"}
+}
+
+# the base's vias against those of the routed changed nets: each must still
+# stand, and no new one may come
+proc compare_pin_vias {vias names} {
+  set wanted {}
+  foreach item $vias {
+    dict incr wanted "[lindex $item 2] [lindex $item 3]"
+  }
+  set routed {}
+  foreach name $names {
+    foreach point [via12_points [find_net $name]] {
+      dict incr routed [join $point]
+    }
+  }
+  set gone [lmap key [dict keys $wanted] {expr {[dict exists $routed $key] ? [continue] : $key}}]
+  set new [lmap key [dict keys $routed] {expr {[dict exists $wanted $key] ? [continue] : $key}}]
+  puts "V1 vias on the changed nets: [dict size $wanted] of the base, [dict size $routed] routed, [llength $gone] gone, [llength $new] new"
+  list $gone $new
+}
+
+# nets that the patch left with no pin, which are removed
+proc remove_empty_nets {names} {
+  set removed {}
+  foreach name $names {
+    set net [find_net $name]
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+      lappend removed $name
+    }
+  }
+  return $removed
+}
+
+proc present_nets {names} {
+  set block [ord::get_db_block]
+  lmap name $names {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}
 }

@@ -406,8 +406,9 @@ proc stitch_after {spare chain_flop} {
 }
 
 # places and wires every group: one tie-low cell drives all the inputs of
-# its spare gates and the data inputs of its spare flops, and outputs stay
-# open. A spare flop takes the leaf of the nearest chain flop whose chain
+# its spare gates and the data inputs of its spare flops, and each gate's
+# output drives a net of its own with no load, which carries the output's
+# V1 via once routed. A spare flop takes the leaf of the nearest chain flop whose chain
 # stays on that ungated leaf, and follows that flop, so neither of its scan
 # paths crosses to another leaf. A group with no such flop within reach of
 # its point takes no spare flop, since its clock and chain wires would run
@@ -464,6 +465,8 @@ proc place_spare_groups {points mix keep_out port reach} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             $iterm connect $tie_net
+          } elseif {[$iterm isOutputSignal]} {
+            $iterm connect [odb::dbNet_create $block ${name}_out]
           }
         }
       }
@@ -536,4 +539,557 @@ proc has_wire_on {net layer} {
     set previous $op
   }
   return 0
+}
+
+# a V1 point for every pin of every spare gate, where a vertical M1 bar of
+# the pin meets an M2 track with the via's M1 enclosure (11 nm) inside it.
+# The tie net joins all inputs of a group, so the router would put
+# neighbouring pins on one track; pins that a change gives different nets
+# then can't be reached, so each pin takes the track that keeps it furthest
+# from any other pin of its cell on the same track.
+proc spare_pin_points {} {
+  set block [ord::get_db_block]
+  set tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]]
+  set points {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set choices [pin_choices $iterm $tracks]
+      if {![llength $choices]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] meets no M2 track"
+      }
+      lappend pins [list [lindex $choices 0 0] $iterm $choices]
+    }
+    set taken {}
+    foreach item [lsort -integer -index 0 $pins] {
+      lassign $item -> iterm choices
+      set best {}
+      foreach choice $choices {
+        lassign $choice x y
+        set gap inf
+        foreach other $taken {
+          if {[lindex $other 1] == $y} {
+            set gap [expr {min($gap, abs([lindex $other 0] - $x))}]
+          }
+        }
+        if {![llength $best] || $gap > [lindex $best 0]} {
+          set best [list $gap $x $y]
+        }
+      }
+      lassign $best gap x y
+      lappend taken [list $x $y]
+      lappend points [list [$inst getName] [[$iterm getMTerm] getName] $x $y [$iterm isOutputSignal]]
+    }
+  }
+  return $points
+}
+
+# points where a vertical M1 bar of a pin meets an M2 track
+proc pin_choices {iterm tracks} {
+  set choices {}
+  foreach box [pin_boxes $iterm] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 > $y1 - $y0} {
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    foreach y $tracks {
+      if {$y - 11 >= $y0 && $y + 11 <= $y1} {
+        lappend choices [list $x $y]
+      }
+    }
+  }
+  return $choices
+}
+
+# a V1 via at the chosen point of every spare output, on the output's own
+# net, with the M2 patch that meets the minimum area (the router's own, 5 to
+# 23 nm off the via's centre), drawn away from the cell's inputs; a later
+# change then reaches the output from M2 without a new via
+proc draw_output_vias {points} {
+  set block [ord::get_db_block]
+  set drawn {}
+  foreach item $points {
+    lassign $item instance pin x y output
+    if {!$output} {
+      continue
+    }
+    set inst [$block findInst $instance]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${instance}_out" || [llength [$net getITerms]] != 1} {
+      error "$instance/$pin is not on a net of its own"
+    }
+    draw_output_via $net $x $y [outward_patch $inst $x]
+    dict set drawn [$net getName] [list $x $y]
+  }
+  return $drawn
+}
+
+proc outward_patch {inst x} {
+  set box [$inst getBBox]
+  expr {2 * $x > [$box xMin] + [$box xMax] ? {5 -9 23 9} : {-23 -9 -5 9}}
+}
+
+proc draw_output_via {net x y patch} {
+  set tech [ord::get_db_tech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer M1] ROUTED
+  $encoder addPoint $x $y
+  $encoder addTechVia [$tech findVia VIA12]
+  $encoder newPath [$tech findLayer M2] ROUTED
+  $encoder addPoint $x $y
+  $encoder addRect {*}$patch
+  $encoder end
+}
+
+
+# every spare pin's via where it was chosen, and no other via on the pin
+proc check_spare_vias {points} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach item $points {
+    lassign $item instance pin
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    if {![dict exists $found [$net getName]]} {
+      dict set found [$net getName] [lmap point [via12_points $net] {join $point}]
+    }
+  }
+  set missing 0
+  foreach item $points {
+    lassign $item instance pin x y
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    if {"$x $y" ni [dict get $found [$net getName]]} {
+      incr missing
+      puts "  $instance/$pin not entered at ($x $y)"
+    }
+  }
+  if {$missing} {
+    error "$missing of [llength $points] spare pins are not entered at their chosen point"
+  }
+  puts "spare pins: [llength $points] vias, all at their chosen points"
+}
+
+# M1 shapes of a pin, placed
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x0 y0
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set xs [list [$box xMin] [$box xMax]]
+      set ys [list [$box yMin] [$box yMax]]
+      if {$orient in {MY R180}} {
+        set xs [lmap x $xs {expr {$width - $x}}]
+      }
+      if {$orient in {MX R180}} {
+        set ys [lmap y $ys {expr {$height - $y}}]
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        error "[$inst getName] stands in $orient"
+      }
+      lappend boxes [list [expr {$x0 + [tcl::mathfunc::min {*}$xs]}] [expr {$y0 + [tcl::mathfunc::min {*}$ys]}] \
+        [expr {$x0 + [tcl::mathfunc::max {*}$xs]}] [expr {$y0 + [tcl::mathfunc::max {*}$ys]}]]
+    }
+  }
+  return $boxes
+}
+
+# V1 vias of a net's wire, as points
+proc via12_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] && [$shape getTechVia] ne "NULL" && [[$shape getTechVia] getName] eq "VIA12"} {
+      lappend points [$shape getViaXY]
+    }
+  }
+  return $points
+}
+
+# V1 blockages over every touched pin but for a hole at the base's via,
+# which is the only way left into the pin: the router drops a stub that is
+# not yet joined to the rest of its net and enters the pin where it likes.
+# The hole leaves the V1 spacing (18 nm) round the cut.
+proc block_other_access {vias} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer V1]
+  set half [expr {9 + 18}]
+  set blockages {}
+  foreach item $vias {
+    lassign $item instance pin x y
+    set hole [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    foreach box [pin_boxes [[[ord::get_db_block] findInst $instance] findITerm $pin]] {
+      foreach piece [box_minus $box $hole] {
+        lappend blockages [odb::dbObstruction_create $block $layer {*}$piece]
+      }
+    }
+  }
+  return $blockages
+}
+
+# a box less a hole, as up to four boxes
+proc box_minus {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$hy0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $hy0]
+  }
+  if {$hy1 < $y1} {
+    lappend pieces [list $x0 $hy1 $x1 $y1]
+  }
+  set low [expr {max($y0, $hy0)}]
+  set high [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} {
+    lappend pieces [list $x0 $low $hx0 $high]
+  }
+  if {$hx1 < $x1} {
+    lappend pieces [list $hx1 $low $x1 $high]
+  }
+  return $pieces
+}
+
+# spare outputs whose via is no longer at its chosen point
+proc lost_output_vias {points} {
+  set block [ord::get_db_block]
+  set lost {}
+  foreach item $points {
+    lassign $item instance pin x y output
+    if {!$output} {
+      continue
+    }
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    if {"$x $y" ni [lmap point [via12_points $net] {join $point}]} {
+      lappend lost $item
+    }
+  }
+  return $lost
+}
+
+# The router drops a drawn output via that a neighbour's route runs into,
+# since the output's net has nothing else to join. Each lost via is drawn
+# again after the route, at the point of its pin clear of the routed M2 and
+# V1 by the spacing rules (cut 18 nm, M2 18 nm and 36 nm end to end) and
+# not tried before, and the points are returned with the new ones in place.
+proc redraw_output_vias {points lost tried_name} {
+  upvar $tried_name tried
+  set block [ord::get_db_block]
+  set tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]]
+  foreach item $lost {
+    set net [[[$block findInst [lindex $item 0]] findITerm [lindex $item 1]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set obstacles [metal_near [lmap item $lost {[[$block findInst [lindex $item 0]] findITerm [lindex $item 1]] getBBox}]]
+  set moved {}
+  foreach item $lost {
+    lassign $item instance pin lost_x lost_y
+    dict lappend tried "$instance $pin" "$lost_x $lost_y"
+    set inst [$block findInst $instance]
+    set iterm [$inst findITerm $pin]
+    set best {}
+    foreach choice [pin_choices $iterm $tracks] {
+      lassign $choice x y
+      if {"$x $y" in [dict get $tried "$instance $pin"]} {
+        continue
+      }
+      set outward [outward_patch $inst $x]
+      lassign $outward x0 y0 x1 y1
+      foreach patch [list $outward [list [expr {-$x1}] $y0 [expr {-$x0}] $y1]] {
+        set clearance [via_clearance $obstacles $x $y $patch]
+        if {$clearance > 0 && (![llength $best] || $clearance > [lindex $best 0])} {
+          set best [list $clearance $x $y $patch]
+        }
+      }
+    }
+    if {![llength $best]} {
+      error "$instance/$pin has no untried point clear of the routed metal"
+    }
+    lassign $best clearance x y patch
+    draw_output_via [$iterm getNet] $x $y $patch
+    lappend obstacles [list V1 [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]] \
+      [list M2 [expr {$x + min(-14, [lindex $patch 0])}] [expr {$y - 9}] [expr {$x + max(14, [lindex $patch 2])}] [expr {$y + 9}]]
+    dict set moved "$instance $pin" [list $x $y]
+    puts "  $instance/$pin drawn again at ($x $y), [format %.0f $clearance] nm clear"
+  }
+  lmap item $points {
+    lassign $item instance pin
+    if {[dict exists $moved "$instance $pin"]} {
+      lreplace $item 2 3 {*}[dict get $moved "$instance $pin"]
+    } else {
+      set item
+    }
+  }
+}
+
+# M2 and V1 shapes of every net, the rails and the V1 blockages within
+# 200 nm of the given boxes, as {layer x0 y0 x1 y1}
+proc metal_near {boxes} {
+  set block [ord::get_db_block]
+  set bin 1000
+  set wanted {}
+  foreach box $boxes {
+    for {set i [expr {([$box xMin] - 200) / $bin}]} {$i <= ([$box xMax] + 200) / $bin} {incr i} {
+      for {set j [expr {([$box yMin] - 200) / $bin}]} {$j <= ([$box yMax] + 200) / $bin} {incr j} {
+        dict set wanted "$i $j" 1
+      }
+    }
+  }
+  set found {}
+  set keep {apply {{wanted bin layer x0 y0 x1 y1} {
+    if {$layer ni {M2 V1}} {
+      return 0
+    }
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        if {[dict exists $wanted "$i $j"]} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }}}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] vx vy
+          set via [$shape getTechVia]
+          set vboxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$shape getVia] getBoxes]}]
+          foreach vbox $vboxes {
+            set rect [list [[$vbox getTechLayer] getName] [expr {$vx + [$vbox xMin]}] [expr {$vy + [$vbox yMin]}] \
+              [expr {$vx + [$vbox xMax]}] [expr {$vy + [$vbox yMax]}]]
+            if {[{*}$keep $wanted $bin {*}$rect]} {
+              lappend found $rect
+            }
+          }
+        } else {
+          set rect [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {[{*}$keep $wanted $bin {*}$rect]} {
+            lappend found $rect
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] ne "NULL"} {
+          set rect [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          if {[{*}$keep $wanted $bin {*}$rect]} {
+            lappend found $rect
+          }
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[{*}$keep $wanted $bin {*}$rect]} {
+      lappend found $rect
+    }
+  }
+  return $found
+}
+
+# the least margin, in nm, by which a via and its M2 patch at a point keep
+# the spacing rules to the given shapes; 0 or less where one is broken
+proc via_clearance {obstacles x y patch} {
+  set cut [list [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]]
+  set landing [list [expr {min($x - 14, $x + [lindex $patch 0])}] [expr {$y - 9}] \
+    [expr {max($x + 14, $x + [lindex $patch 2])}] [expr {$y + 9}]]
+  set margin 1000
+  foreach obstacle $obstacles {
+    lassign $obstacle layer x0 y0 x1 y1
+    set box [expr {$layer eq "V1" ? $cut : $landing}]
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {max(0, $x0 - $bx1, $bx0 - $x1)}]
+    set dy [expr {max(0, $y0 - $by1, $by0 - $y1)}]
+    if {$layer eq "V1"} {
+      set room [expr {hypot($dx, $dy) - 18}]
+    } elseif {$dy == 0 && $y0 < $by1 && $y1 > $by0} {
+      set room [expr {$dx - 36}]
+    } elseif {$dx == 0} {
+      set room [expr {$dy - 18}]
+    } else {
+      set room [expr {max($dx, $dy) >= 20 ? 1000 : hypot($dx, $dy) - 20}]
+    }
+    set margin [expr {min($margin, $room)}]
+  }
+  return [expr {$margin + 1}]
+}
+
+# Pins of one net whose V1 vias stand on one M2 track closer than 59 nm,
+# two landings and their end-to-end spacing. A change that puts the two
+# pins on different nets could then keep neither via, so one pin of each
+# such pair is moved to another track, as {net instance pin x y} of both.
+proc close_via_pairs {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set points [lsort -unique [lmap point [via12_points $net] {join $point}]]
+    if {[llength $points] < 2} {
+      continue
+    }
+    set close {}
+    foreach first $points {
+      foreach second $points {
+        lassign $first x0 y0
+        lassign $second x1 y1
+        if {$y0 == $y1 && $x1 > $x0 && $x1 - $x0 < 59} {
+          lappend close [list $first $second]
+        }
+      }
+    }
+    if {![llength $close]} {
+      continue
+    }
+    set owners {}
+    foreach iterm [$net getITerms] {
+      foreach box [pin_boxes $iterm] {
+        lassign $box bx0 by0 bx1 by1
+        foreach point $points {
+          lassign $point x y
+          if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+            dict set owners $point $iterm
+          }
+        }
+      }
+    }
+    foreach pair $close {
+      lassign $pair first second
+      if {![dict exists $owners $first] || ![dict exists $owners $second]} {
+        continue
+      }
+      set one [dict get $owners $first]
+      set other [dict get $owners $second]
+      if {$one eq $other} {
+        continue
+      }
+      lappend pairs [list [$net getName] [list [[$one getInst] getName] [[$one getMTerm] getName] {*}$first [$one isOutputSignal]] \
+        [list [[$other getInst] getName] [[$other getMTerm] getName] {*}$second [$other isOutputSignal]]]
+    }
+  }
+  return $pairs
+}
+
+# one pin of each close pair onto another M2 track: an input before an
+# output, and never a pin already held; the pin's new point is on the track
+# nearest its old one with no via of the net within 59 nm and, where one
+# is, clear of other nets' metal. Returns the pins moved, as spare_pin_points
+# does, with the nets whose wiring was removed.
+proc spread_close_pairs {pairs held} {
+  set block [ord::get_db_block]
+  set tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]]
+  set chosen {}
+  foreach pair $pairs {
+    lassign $pair name first second
+    set free [lmap pin [list $first $second] {expr {"[lindex $pin 0] [lindex $pin 1]" in $held ? [continue] : $pin}}]
+    if {![llength $free]} {
+      continue
+    }
+    set pin [lindex [lsort -integer -index 4 $free] 0]
+    if {![dict exists $chosen "[lindex $pin 0] [lindex $pin 1]"]} {
+      dict set chosen "[lindex $pin 0] [lindex $pin 1]" [list $name {*}$pin]
+    }
+  }
+  set nets [lsort -unique [lmap item [dict values $chosen] {lindex $item 0}]]
+  set points {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    dict set points $name [lmap point [via12_points $net] {join $point}]
+    odb::dbWire_destroy [$net getWire]
+  }
+  set obstacles [metal_near [lmap item [dict values $chosen] {[[$block findInst [lindex $item 1]] findITerm [lindex $item 2]] getBBox}]]
+  set moved {}
+  dict for {key item} $chosen {
+    lassign $item name instance pin old_x old_y
+    set inst [$block findInst $instance]
+    set best {}
+    foreach choice [pin_choices [$inst findITerm $pin] $tracks] {
+      lassign $choice x y
+      if {$y == $old_y} {
+        continue
+      }
+      set crowded 0
+      foreach point [dict get $points $name] {
+        lassign $point px py
+        if {$py == $y && abs($px - $x) < 59} {
+          set crowded 1
+        }
+      }
+      if {$crowded} {
+        continue
+      }
+      set clear [expr {[via_clearance $obstacles $x $y [outward_patch $inst $x]] > 0}]
+      set score [list $clear [expr {-abs($y - $old_y)}]]
+      if {![llength $best] || [lindex $score 0] > [lindex $best 0 0] ||
+          ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] > [lindex $best 0 1])} {
+        set best [list $score $x $y]
+      }
+    }
+    if {![llength $best]} {
+      puts "  $instance/$pin of $name has no other track"
+      continue
+    }
+    lassign $best -> x y
+    dict lappend points $name "$x $y"
+    lappend moved [list $instance $pin $x $y 0]
+  }
+  list $moved $nets
+}
+
+# moved pins within 100 nm of a router marker, whose new point the router
+# could not use
+proc pins_at_markers {report pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $report]
+  set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]]
+  close $channel
+  set found {}
+  foreach pin $pins {
+    lassign $pin instance name
+    set box [[[[ord::get_db_block] findInst $instance] findITerm $name] getBBox]
+    foreach {-> x0 y0 x1 y1} $markers {
+      if {[$box xMin] - 100 <= $x1 * $dbu && [$box xMax] + 100 >= $x0 * $dbu &&
+          [$box yMin] - 100 <= $y1 * $dbu && [$box yMax] + 100 >= $y0 * $dbu} {
+        lappend found $pin
+        break
+      }
+    }
+  }
+  return $found
 }
