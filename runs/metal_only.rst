@@ -217,5 +217,111 @@ enable's fanout of eight on a NOR2x1, and from long D-side wires to mask
 bits 6 and 7. Shift mode also misses 3 ps from ``rst_n`` to
 ``u_regs.dump_mask[7]``.
 
+Three more forms of the top's patch were built from a placement-aware
+generator that is not yet part of the project, so their gate files are not
+committed. The lowest-set-bit term became a prefix, the mask's zero test
+was formed in the west from the read-back wires, the write enable was
+buffered into two branches, and the long wires took BUFx4 drivers and
+repeaters. Each was proven equal to the revised RTL by the own miter (the
+fifth on its routed netlist too), and a control with one wrong input
+failed. They were built on the metal-only partition of commit 70ade05.
+
+.. list-table:: Top, slow corner, sign-off ``--only slack,electrical``
+   :header-rows: 1
+
+   * - Form
+     - Setup, func
+     - Endpoints missing
+     - Shift mode
+     - Pins over the slew limit
+   * - second (committed)
+     - -278.5 ps
+     - 11 (-1,052 ps)
+     - -3.0 ps
+     - 29, worst 473 ps
+   * - third
+     - -35.5 ps
+     - 1
+     - met
+     - 20, worst 546 ps
+   * - fourth
+     - -38.3 ps
+     - 6
+     - met
+     - 12, worst 453 ps
+   * - fifth
+     - -6.0 ps
+     - 3 (-9.0 ps)
+     - met
+     - 9, worst 426 ps
+
+The fifth form's worst path is the next-partition scan from ``select[0]``
+through four groups to ``select_last`` and ``_43997_`` into ``select[3]``;
+the mapping moved one of its cells off its named spare to the next group,
+which costs part of the 6 ps. The worst slew is the bit 7 read-back, a BUFx2
+driving about 230 um. Hold is +4.6 ps.
+
+Holding M1 in the partition
+---------------------------
+
+The spare base now gives every spare output a net of its own with a V1 via
+and the router's M2 patch at its preferred access point; 20 of the 708
+output vias that the router dropped in its main pass are drawn again at a
+clear point and the router runs again. Base nets whose two pins had their
+vias 54 nm apart on one M2 track (5,019 pairs) are spread over other tracks,
+since a patch that puts those pins on different nets cannot meet the M2
+spacing there; 57 pairs remain. The metal-only route draws each touched
+pin's base via into its new net and blocks V1 at the pin elsewhere. The
+spare route now takes about 6.5 minutes instead of 0.5.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - spare vias at their chosen point
+     - outputs without a via
+     - 2,360 of 2,360
+   * - base vias held on changed nets
+     - 101 frozen M1 changes
+     - 721 of 721, frozen M1 0 changes
+   * - metal-only router markers
+     - 0
+     - 0
+   * - flow setup / hold, slow, spare base
+     - +12.8 / +25.8 ps
+     - +15.0 / +26.0 ps
+   * - flow setup / hold, slow, metal-only
+     - +7.7 / +25.8 ps
+     - +5.8 / +26.0 ps
+
+``signoff run --only frozen,routing`` passed on the new metal-only
+partition: base layers, pins, pin order, outline and layer M1 with 0
+changes, 149 nets rerouted, no open, short or rule violation. The held-net
+comparison passed (29,885 of 29,885 nets unchanged, M1 via count 116,129
+before and after). The top's spare base and metal-only route do not yet
+take the same steps, and the spare top was signed off on the partition
+before this change.
+
+A whole run of ``bet_part_meco`` with ``--record`` on the layouts of
+commit b1b9dea (spare partition signed off again first) then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bet_part_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   setup +24.2 ps, hold +6.3 ps, IR 0.397%, 59.01 mW, M1 wire 0.0 um
+   cells added, moved, removed, resized: 0, 0, 0, 0; nets rerouted: 149
+
+``make meco-part-checks`` passed (no banned cell, die, rows, macros and pins
+as the spare base, SLVT 0.1%, bank hold buffers and clock slew), and the
+mask comparison against the spare partition's GDS lists nine masks: M2 to
+M6 and V2 to V5. V1 no longer differs.
+
+On the same commit the metal-only top, with the second gate file, no longer
+routes: the router finds no access point for a group-15 spare buffer's
+output (DRT-0073), the group that the later forms of the patch avoid. The
+build of the top was left failed.
+
 Not run: whole sign-off of the top, DRC and LVS of the metal-only top, the
 hand-off read-back, and the top's own checks.

@@ -478,6 +478,42 @@ Figures on SRAM paths are estimates (typical-only view).
      - 124 spares and 8 flops used
      - 
      - Metal-only revision
+   * - 39
+     - b1b9dea
+     - partition spare base, output vias
+     - sign-off, whole
+     - +26.7
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 885 spares
+     - 
+     - Spare base
+   * - 40
+     - b1b9dea
+     - partition metal-only, M1 held
+     - sign-off, whole
+     - +24.2
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 48 spares used
+     - 
+     - Metal-only revision
+   * - 41
+     - fifth gate file, on 70ade05
+     - top metal-only
+     - sign-off, slack and electrical
+     - -6.0
+     - -9.0
+     - +4.6
+     - 
+     - 0
+     - 152 spares and 8 flops used
+     - 
+     - Metal-only revision
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

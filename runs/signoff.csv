@@ -51,19 +51,32 @@ bet_part_eco,setup_slack_ns,0.025653
 bet_part_eco,synth_cells,23476
 bet_part_eco,timed_endpoints,24376
 bet_part_eco,wire_length_um,213002
+bet_part_meco,bench_partition_burst_rate,1.022
+bet_part_meco,cell_area_um2,4636.6
+bet_part_meco,core_area_um2,8589.84
+bet_part_meco,die_area_um2,12140.1
+bet_part_meco,excepted_endpoints,0
+bet_part_meco,exceptions,4
+bet_part_meco,hold_slack_ns,0.006346
+bet_part_meco,period_ns,1.25
+bet_part_meco,power_mw,59.0064
+bet_part_meco,setup_slack_ns,0.024182
+bet_part_meco,synth_cells,23453
+bet_part_meco,timed_endpoints,24612
+bet_part_meco,wire_length_um,216404
 bet_part_spare,bench_partition_burst_rate,1.022
 bet_part_spare,cell_area_um2,4636.6
 bet_part_spare,core_area_um2,8589.84
 bet_part_spare,die_area_um2,12140.1
 bet_part_spare,excepted_endpoints,0
 bet_part_spare,exceptions,4
-bet_part_spare,hold_slack_ns,0.006196
+bet_part_spare,hold_slack_ns,0.006346
 bet_part_spare,period_ns,1.25
-bet_part_spare,power_mw,58.9753
-bet_part_spare,setup_slack_ns,0.02553
+bet_part_spare,power_mw,58.9791
+bet_part_spare,setup_slack_ns,0.026739
 bet_part_spare,synth_cells,23476
 bet_part_spare,timed_endpoints,24612
-bet_part_spare,wire_length_um,213185
+bet_part_spare,wire_length_um,213827
 bet_top,bench_partition_burst_rate,1.022
 bet_top,cell_area_um2,6508.64
 bet_top,core_area_um2,116386

@@ -5,7 +5,11 @@ The spare levels are the kit-update ECO layouts with generic spare groups
 added in free sites and every signal net routed again from M2. They were
 built by ``make spare`` at commit 9f7bbb4 (2 min 40 s at six threads; a
 second build gave byte-identical DEFs) and signed off whole with
-``--record`` on those layouts.
+``--record`` on those layouts. At commit b1b9dea the partition's spare
+outputs gained a V1 via each and close via pairs were spread (run record
+"Metal-only revision", section "Holding M1 in the partition"); that
+partition was built again at six threads and signed off again, and the top
+has not yet been built on it.
 
 Mix and grid
 ------------
@@ -113,6 +117,12 @@ Sign-off
 
    SIGNOFF PASS bet_part_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bet_top_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+At commit b1b9dea the partition again gave SIGNOFF PASS (29 checks): setup
++26.7 ps, hold +6.3 ps, IR 0.397%, 58.98 mW, M1 wire 0.0 um, 885 cells
+added and none moved, removed or resized; its own checks (utilization,
+banned cells, die, rows, macros and pins, SLVT, bank hold buffers and clock
+slew) passed again. ``runs/signoff.csv`` holds this run's figures.
 
 .. list-table::
    :header-rows: 1

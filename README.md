@@ -143,16 +143,17 @@ and tells one grid from another (run record "Early grid analysis").
 The spare levels are the ECO layouts with spare groups in free sites and
 every signal net routed again from M2, placement kept. The metal-only levels
 map the revision's gate-level patch onto those spares and route only the
-changed nets. Figures come from the runs named in the last column: the spare
-levels' layouts of commit 9f7bbb4 (run record "Spare base"), the bump map
-(run record "Staggered bump map") and the metal-only layouts of commit
-70ade05 (run record "Metal-only revision"); the release 1.0 ECO columns are
-the figures above.
+changed nets. Figures come from the runs named in the last column: the
+partitions' spare and metal-only layouts of commit b1b9dea, the spare top's
+layout of commit 9f7bbb4 (run record "Spare base"), the bump map (run record
+"Staggered bump map") and the metal-only top's builds described in the run
+record "Metal-only revision"; the release 1.0 ECO columns are the figures
+above.
 
 | Target | Limit | Partition spare | Top spare | Partition metal-only | Top metal-only | Partition ECO | Top ECO | Run |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks | FAIL: 28 passed; frozen (M1 vias), record | not run whole; frozen, slack, electrical fail | PASS | PASS | `signoff run`, whole, `--record`; `--only logic,timing,layout` |
-| Setup, SS / hold, FF | 1,250 ps period; 0 | +25.5 / +6.2 ps | +63.0 / +4.9 ps | +19.1 / +6.2 ps | -278.5 ps / not read (first form -359.6 / +5.5 ps) | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
+| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks (on the partition of 9f7bbb4) | PASS, 29 checks | not run whole; frozen, slack, electrical fail | PASS | PASS | `signoff run`, whole, `--record`; `--only logic,timing,layout` |
+| Setup, SS / hold, FF | 1,250 ps period; 0 | +26.7 / +6.3 ps | +63.0 / +4.9 ps | +24.2 / +6.3 ps | -6.0 / +4.6 ps (fifth form, not committed); committed second form -278.5 ps | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
 | Flat setup, slow / hold, fast, both modes | 0 | | +25.4 / +4.7 ps; shift +113.5 / +4.7 ps | | not met | | +25.3 / +6.2 ps | flat timing script (`spare-flat`) |
 | Clock insertion, flat, slow / typical / fast | at most 595 ps | | 582.3 / 443.2 / 369.2 ps | | 595.4 ps slow | | 576.1 / 438.4 / 365.0 ps | flat timing script |
 | Clock skew, flat, slow / typical / fast | within 100 ps | | 36.7 / 24.5 / 28.0 ps | | | | 36.2 / 23.3 / 25.4 ps | flat timing script |
@@ -160,8 +161,8 @@ the figures above.
 | Spares | generic groups, 2% to 3% of the partition | 59 groups, 826 spares, 2.90% | 38 groups, 520 spares | 48 used | 101 and 8 flops used | | | spare report |
 | Cell to nearest group, mean / max | about 10.6 um on a 15 um grid | 4.7 / 11.3 um | 10.8 / 151.6 um | | | | | spare report |
 | Cells moved, removed, resized | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | | | sign-off frozen |
-| Masks that differ | metal and via layers only | | | M2 to M6, V1 to V5 | M2 to M7, V1 to V6 | | | layer-by-layer mask comparison |
-| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.286 / 0.397% | 1.239 / 1.644%; sums 1.525 / 2.041% | | | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
+| Masks that differ | metal and via layers only | | | M2 to M6, V2 to V5 | M2 to M7, V1 to V6 (second form) | | | layer-by-layer mask comparison |
+| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.286 / 0.397% (9f7bbb4); VSS 0.397% (b1b9dea) | 1.239 / 1.644%; sums 1.525 / 2.041% | | | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
 | Bump pads | no two centres closer than 24 um | | 24.38 um (staggered map) | | 24.38 um | | 16 um (released map) | pad-spacing check |
 | Power | 2 mW per SRAM | 58.98 mW | 482.96 mW | | | 58.8 mW | 481.5 mW | sign-off power |
 | Banned instances, SLVT share | none; at most 25% | 0, 0.1% | 0, 0% | 0, 0.1% | | 0, 0.1% | 0, 0% | banned-cell count, SLVT check |
@@ -188,13 +189,15 @@ again, and 1,622 beats changed.
 
 **Release 1.3, the metal-only revision, is not released.** The spare and
 metal-only figures come from the commits named in the section above
-(records in `runs/`). Both spare levels give SIGNOFF PASS in whole runs
-recorded with `--record`, and every own check passes on their layouts. A
-whole sign-off run of the metal-only partition passed 28 checks, DRC, LVS
-and the revised bench's gate-level simulation among them, and failed the
-frozen check with M1 held (and the record, since it was run without
-`--record`). The metal-only top misses setup by 278.5 ps. No release run
-has been made of the twelve levels.
+(records in `runs/`). `bet_part_spare` and `bet_part_meco` give SIGNOFF
+PASS in whole runs recorded with `--record` on the layouts of commit
+b1b9dea, the metal-only partition with M1 held and nine changed masks (M2
+to M6, V2 to V5). `bet_top_spare` gave SIGNOFF PASS on the partition of
+commit 9f7bbb4 and must be built and signed off again on the current one.
+The metal-only top is open: its committed patch misses setup by 278.5 ps
+and no longer routes on the current spare base, and a later form built
+outside the project's files reads -6.0 ps. No release run has been made of
+the twelve levels.
 
 **Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
 figures above come from its layouts of commit c91d71a, and both compact
@@ -249,9 +252,9 @@ Closed:
   copy; sign-off's bench, coverage and mutants pass on the revised copy at
   both metal-only levels; the released cases' 1,622 changed beats are
   listed (run record "Metal-only revision").
-- The partition's metal-only patch: cut found by proof, 48 spare cells,
-  proven equal to the revised RTL, routed with every other net held, setup
-  +19.1 ps at sign-off.
+- The metal-only partition: cut found by proof, 48 spare cells, proven
+  equal to the revised RTL, routed with every other net and every V1 via
+  held; SIGNOFF PASS with M1 held (setup +24.2 ps), nine changed masks.
 - CI runs the early sign-off of all twelve levels and took 939 s on a clean
   clone (run record "Continuous integration in parts"); its part runner was
   seen failing on a failing check of the project.
@@ -288,22 +291,25 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- The metal-only top misses setup at the slow corner: -278.5 ps with 29
-  pins over the slew limit in the patch's second form (first form -359.6 ps
-  and 61 pins, flat insertion 595.4 ps). The second form still chains the
-  lowest-set-bit term serially across the spine, and its write enable and
-  long D-side wires are weakly driven (run record "Metal-only revision").
-- Sign-off's frozen check with M1 held fails at both metal-only levels (101
-  and 201 items): it counts a V1 via onto an M1 pin as an M1 change, and the
-  spare base gave the spare outputs no via, while the new nets reach some
-  moved pins at other access points. The M1 mask compares equal.
+- The metal-only top misses setup at the slow corner. The committed second
+  form of its patch read -278.5 ps with 29 pins over the slew limit, and on
+  the current spare base its route stops at a group-15 spare (DRT-0073).
+  Three later forms from a placement-aware generator that is not yet in the
+  project read -35.5, -38.3 and -6.0 ps (9 pins over the slew limit), with
+  the next-partition scan as the worst path (run record "Metal-only
+  revision").
+- The top's spare base and metal-only route do not yet give spare outputs
+  their vias or hold the touched pins' vias, so its frozen check with M1
+  held failed (201 items), and `bet_top_spare` must be built and signed off
+  again on the current partition.
 - The project's equivalence checker gives no verdict on the top, patched or
   not; the top's patch rests on the project's own miter and on sign-off's
   equiv and rtl checks.
-- Neither metal-only level has had a whole sign-off run, DRC, LVS, the
-  hand-off set or its read-back; `make handoff` does not yet write the spare
-  or metal-only sets, and `make signoff` does not yet build or judge the
-  four new levels.
+- The metal-only set is not in `make handoff`, and its read-back was not
+  run; the spare set's read-back was run by hand, not by a whole `make
+  handoff`.
+- The spare partition keeps 57 pairs of one net's V1 vias 54 nm apart on one
+  M2 track, which a later change that splits such a net could not route.
 - The spare top's north strip, with the 903 report-port buffers, has no
   spare group (151.6 um from the nearest).
 - The released tops' bump maps (4 um between pads at 40 um, 1.5 um in the
