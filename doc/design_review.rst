@@ -518,13 +518,14 @@ revision").
    * - M1
      - M1 could not be held while the base routes signal wires on M1.
      - high
-     - Partly fixed. The spare base routes every signal net again from M2
-       with placement kept, and sign-off reads no M1 wire at either spare
-       level. The metal-only route draws no M1 wire and the M1 mask does
-       not differ, but sign-off's frozen check counts each V1 via onto an
-       M1 pin as an M1 change (101 in the partition, 201 at the top): the
-       spare outputs had no via in the base, and the new nets reach some
-       moved pins at other access points. Open.
+     - Fixed in the partition, open at the top. The spare base routes
+       every signal net again from M2 with placement kept, and sign-off
+       reads no M1 wire at either spare level. Sign-off's frozen check
+       counts a V1 via onto an M1 pin as an M1 change, so the partition's
+       spare outputs now get a via in the base and the metal-only route
+       lands each touched pin on its base via: the frozen check with M1
+       held passes at ``bet_part_meco``. The top does not yet take these
+       steps (201 such changes).
      - Sign-off's ``wire_length_M1_um`` of 0.0 at both spare levels; the
        frozen check of both metal-only levels with M1 held (fails); the
        layer-by-layer mask comparison.
@@ -547,8 +548,9 @@ revision").
        found by proof at each lane's 16 converted peak bits and the stale
        and pending-zero terms; 48 spare cells, no new load on the epoch
        compare (+26.4 ps), no base cell moved or resized. Sign-off setup
-       +19.1 ps against +25.5 ps in the spare base. The top's patch misses
-       setup by 360 ps and is open.
+       +24.2 ps against +26.7 ps in the spare base. The top's patch misses
+       setup (committed form -278.5 ps, best later form -6.0 ps) and is
+       open.
      - Slack of the changed paths before mapping and after routing; the
        patch's cell count; the netlist proof against the revised RTL.
    * - M4
