@@ -47,6 +47,10 @@ Each trial ran ``.ci/run`` in a fresh clone with an empty environment
        its last minutes
      - 31 of 31 parts passed, rc 0
      - 939 s
+   * - f50f34e, twelve levels
+     - nothing else running, load 0.66 at the start
+     - 31 of 31 parts passed, rc 0
+     - 979 s
 
 On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 856 s``) the parts took::

@@ -514,6 +514,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 152 spares and 8 flops used
      - 
      - Metal-only revision
+   * - 42
+     - f50f34e
+     - all twelve levels
+     - CI on a clean clone, nothing else running, 979 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Continuous integration in parts
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -255,9 +255,10 @@ Closed:
 - The metal-only partition: cut found by proof, 48 spare cells, proven
   equal to the revised RTL, routed with every other net and every V1 via
   held; SIGNOFF PASS with M1 held (setup +24.2 ps), nine changed masks.
-- CI runs the early sign-off of all twelve levels and took 939 s on a clean
-  clone (run record "Continuous integration in parts"); its part runner was
-  seen failing on a failing check of the project.
+- CI runs the early sign-off of all twelve levels and took 979 s on a clean
+  clone of f50f34e with an empty HOME and nothing else running (run record
+  "Continuous integration in parts"); its part runner was seen failing on a
+  failing check of the project.
 - The compact derivative: both levels signed off at 1,250 ps on the updated
   kit at 70.1% starting utilization, on outlines of 9,411 and 92,164 um2,
   with every own check passing and its hand-off set read back within 2.4 ps
