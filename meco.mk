@@ -58,13 +58,22 @@ $(MECO_TOP)/5_route.def: $(MECO_SPARE_TOP)/6_final.odb $(MECO_SPARE_TOP)/6_final
 	mkdir -p $(MECO_TOP)/logs
 	$(call map_and_route,bet_top,$(MECO_TOP))
 
-$(MECO_TOP)/5_1_patch.def $(MECO_TOP)/patch_nets.txt $(MECO_TOP)/patch_map.txt: $(MECO_TOP)/5_route.def ;
+$(MECO_TOP)/5_1_patch.def $(MECO_TOP)/patch_nets.txt $(MECO_TOP)/patch_map.txt $(MECO_TOP)/pin_vias.txt: $(MECO_TOP)/5_route.def ;
 
 $(MECO_TOP)/6_final.odb: $(MECO_TOP)/5_route.def $(MECO_PART)/6_final.gds $(MECO_PART_VIEWS) flow/bet_top/meco_final.tcl \
   flow/lib/stream_gds.py
 	$(call place_and_route,flow/bet_top/meco_final.tcl,$(MECO_TOP)/logs/6_final.log)
 
 $(MECO_TOP)/6_final.def $(MECO_TOP)/6_final.v $(MECO_TOP)/6_final.gds $(MECO_TOP)/6_final.spef: $(MECO_TOP)/6_final.odb ;
+
+# the top's patch is written from the spare top's placement by its generator;
+# the committed file must equal a fresh one
+.PHONY: top-gates
+top-gates: $(MECO_SPARE_TOP)/6_final.def scripts/top_patch_gates.py scripts/spare_report.py
+	mkdir -p $(MECO_TOP)
+	python3 scripts/top_patch_gates.py --def $< --avoid $(MECO_SPARE_TOP)/spares_without_via.txt \
+	  --output $(MECO_TOP)/bet_top.gates
+	diff -u eco/bet_top.gates $(MECO_TOP)/bet_top.gates
 
 # pictures
 $(MECO_PART)/6_final.png: $(MECO_PART)/6_final.def flow/bet_part/picture.tcl
@@ -102,7 +111,7 @@ MECO_FLAT := $(MECO_TOP)/flat
 MECO_LOGS := $(MECO_TOP)/logs
 .PHONY: meco-checks meco-part-checks meco-top-checks meco-nets meco-prove meco-flat meco-scan reset-x-meco
 
-meco-checks: meco-part-checks meco-top-checks meco-nets meco-masks meco-prove meco-flat meco-scan reset-x-meco
+meco-checks: top-gates meco-part-checks meco-top-checks meco-nets meco-masks meco-prove meco-flat meco-scan reset-x-meco
 
 meco-part-checks: $(MECO_PART)/6_final.def $(MECO_PART)/6_final.v $(MECO_PART)/6_final.spef $(MECO_KIT)
 	python3 scripts/count_banned.py $(MECO_KIT) $(MECO_PART)/6_final.def

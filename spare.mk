@@ -56,7 +56,7 @@ $(SPARE_TOP)/5_1_spare.odb: build/bet_top_eco/6_final.odb $(SPARE_PART_VIEWS) $(
   $(SPARE_TOP_SETUP) $(wildcard constraints/bet_top.*.sdc) $(SPARE_FLOW_LIB)
 	$(call place_and_route,flow/bet_top/spare.tcl,$(SPARE_TOP)/logs/5_1_spare.log)
 
-$(SPARE_TOP)/5_route.odb: $(SPARE_TOP)/5_1_spare.odb flow/bet_top/spare_route.tcl tools/layout_hooks.tcl
+$(SPARE_TOP)/5_route.odb: $(SPARE_TOP)/5_1_spare.odb flow/bet_top/spare_route.tcl tools/layout_hooks.tcl $(SPARE_FLOW_LIB)
 	$(call place_and_route,flow/bet_top/spare_route.tcl,$(SPARE_TOP)/logs/5_route.log)
 
 $(SPARE_TOP)/6_final.odb: $(SPARE_TOP)/5_route.odb $(SPARE_PART)/6_final.gds flow/bet_top/spare_final.tcl flow/lib/stream_gds.py

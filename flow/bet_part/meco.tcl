@@ -33,9 +33,10 @@ set slacks [cell_slacks $cells $moves $net_slacks [move_slacks $moves slow]]
 
 # spares nearest the pins of each cell, the least slack first, among those
 # whose pins the held M2 wires leave reachable; spares at which the route of
-# an earlier mapping left markers are left out
+# an earlier mapping left markers are left out, with those whose output got
+# no via in the spare base
 set links [patch_links $cells $moves $flops]
-set avoided [read_avoided $meco_dir/avoid_spares.txt]
+set avoided [concat [read_avoided $meco_dir/avoid_spares.txt] [read_lines $spare_dir/spares_without_via.txt]]
 set occupancy [m2_occupancy]
 set mapped [map_patch_cells $cells $links $occupancy $slacks $avoided]
 

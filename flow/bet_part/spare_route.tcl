@@ -124,10 +124,11 @@ foreach blockage $output_blockages {
 }
 set lost [lost_output_vias $spare_points]
 set tried {}
+set left {}
 set round 0
 while {[llength $lost] && $round < 3} {
   puts "spare outputs without their via after the route: [llength $lost]"
-  set spare_points [redraw_output_vias $spare_points $lost tried]
+  set spare_points [redraw_output_vias $spare_points $lost tried left]
   detailed_route {*}$route_layers -output_drc $reports/5_route.drc.rpt
   puts "router markers: [route_markers $reports/5_route.drc.rpt] with the output vias drawn again"
   set lost [lost_output_vias $spare_points]
@@ -138,6 +139,14 @@ foreach blockage [concat $input_blockages {*}[dict values $spread_blockages]] {
   odb::dbObstruction_destroy $blockage
 }
 check_spare_vias $spare_points
+
+# spares whose output has no via, which a metal-only change leaves unused
+set channel [open $spare_dir/spares_without_via.txt w]
+foreach item $left {
+  puts $channel [lindex $item 0]
+}
+close $channel
+puts "spare outputs left without a via: [llength $left][expr {[llength $left] ? ", [join [lmap item $left {lindex $item 0}]]" : ""}]"
 
 # fill
 filler_placement $filler_cells

@@ -2,6 +2,7 @@ source flow/bet_top/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
+source flow/metal/spare.tcl
 source flow/metal/patch.tcl
 set_thread_count $thread_count
 
@@ -47,10 +48,11 @@ set slacks [cell_slacks $cells $moves $net_slacks [move_slacks $moves slow]]
 
 # spares nearest the pins of each cell, the least slack first, among those
 # whose pins the held M2 wires leave reachable; spares at which the route of
-# an earlier mapping left markers are left out, and the mask flops are the
-# spares that the gate file names
+# an earlier mapping left markers are left out, with those whose output got
+# no via in the spare base, and the mask flops are the spares that the gate
+# file names
 set links [patch_links $cells $moves $flops]
-set avoided [read_avoided $meco_dir/avoid_spares.txt]
+set avoided [concat [read_avoided $meco_dir/avoid_spares.txt] [read_lines $spare_dir/spares_without_via.txt]]
 set occupancy [m2_occupancy]
 set mapped [map_patch_cells $cells $links $occupancy $slacks $avoided]
 
@@ -63,6 +65,13 @@ report_mapping $cells $links $mapped $meco_dir/patch_map.txt
 # connections, and each used spare flop renamed to its register
 set changed [apply_patch $cells $moves $flops $mapped]
 write_lines $meco_dir/patch_nets.txt $changed
+
+# the base's V1 vias on the touched pins, which the route must land on, and
+# the nets of the used spare outputs, which have no pin left
+set vias [pin_vias $changed]
+write_pin_vias $meco_dir/pin_vias.txt $vias
+set removed [remove_empty_nets $changed]
+puts "patch: [llength $vias] V1 vias of the base on the pins of the changed nets, [llength $removed] empty nets removed"
 puts "patch: [llength $cells] spare cells, [llength $guarded] of them buffers on read nets,\
   [llength $moves] moved pins, [llength $flops] spare flops, [llength $changed] changed nets"
 save_stage $meco_dir/5_1_patch

@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
-set changed [read_lines $meco_dir/patch_nets.txt]
+set changed [present_nets [read_lines $meco_dir/patch_nets.txt]]
 
 # router's own check of the spliced wires
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt

@@ -2,6 +2,7 @@ source flow/bet_top/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
+source flow/metal/spare.tcl
 source flow/metal/patch.tcl
 set_thread_count $thread_count
 
@@ -28,7 +29,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the router moves neighbours of the nets it routes, so in this session
 # every other net is special metal; only the changed nets' wiring is kept,
 # and the final step lays it onto the patched database
-set changed [read_lines $meco_dir/patch_nets.txt]
+set changed [present_nets [read_lines $meco_dir/patch_nets.txt]]
 foreach name $changed {
   set net [find_net $name]
   if {[$net getWire] ne "NULL"} {
@@ -36,6 +37,13 @@ foreach name $changed {
   }
 }
 puts "held as special nets: [hold_as_special $changed]"
+
+# every touched pin keeps the base's V1 via, which goes into the wiring of
+# the pin's new net before the route, so M1 and V1 stay as they were
+set vias [read_pin_vias $meco_dir/pin_vias.txt]
+puts "base V1 vias laid into [draw_pin_vias $vias] changed nets"
+set blockages [block_other_access $vias]
+puts "V1 blockages round the touched pins: [llength $blockages]"
 set cells_before [inst_signature]
 
 # changed nets from M2 up
@@ -46,11 +54,13 @@ global_route -allow_congestion -verbose
 set route_options {-bottom_routing_layer M2 -top_routing_layer M7}
 set drc_report $reports/5_route_drc.rpt
 detailed_route {*}$route_options -output_drc $drc_report
-if {[route_markers $drc_report]} {
+set pass 1
+while {[route_markers $drc_report] && $pass < 3} {
   detailed_route {*}$route_options -output_drc $drc_report
+  incr pass
 }
 set markers [route_markers $drc_report]
-puts "router markers: $markers"
+puts "router markers: $markers after $pass passes"
 if {$markers} {
   set avoid [spares_at_markers $drc_report $meco_dir/patch_map.txt]
   if {[llength $avoid]} {
@@ -58,6 +68,13 @@ if {$markers} {
     puts "route: mapping again without [join $avoid]"
   }
   error "$markers router markers are left"
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+lassign [compare_pin_vias $vias $changed] gone new
+if {[llength $gone] || [llength $new]} {
+  error "the route moved V1: gone at [lrange $gone 0 4], new at [lrange $new 0 4]"
 }
 if {[inst_signature] ne $cells_before} {
   error "routing added, moved or swapped cells"

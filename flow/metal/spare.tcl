@@ -796,8 +796,12 @@ proc lost_output_vias {points} {
 # again after the route, at the point of its pin clear of the routed M2 and
 # V1 by the spacing rules (cut 18 nm, M2 18 nm and 36 nm end to end) and
 # not tried before, and the points are returned with the new ones in place.
-proc redraw_output_vias {points lost tried_name} {
+# An output with no such point is left without a via, taken out of the
+# points and added to the list named by left_name: a later change must not
+# use that spare, since its via would add M1.
+proc redraw_output_vias {points lost tried_name left_name} {
   upvar $tried_name tried
+  upvar $left_name left
   set block [ord::get_db_block]
   set tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]]
   foreach item $lost {
@@ -829,7 +833,9 @@ proc redraw_output_vias {points lost tried_name} {
       }
     }
     if {![llength $best]} {
-      error "$instance/$pin has no untried point clear of the routed metal"
+      puts "  $instance/$pin has no untried point clear of the routed metal: left without a via"
+      lappend left "$instance $pin"
+      continue
     }
     lassign $best clearance x y patch
     draw_output_via [$iterm getNet] $x $y $patch
@@ -840,7 +846,9 @@ proc redraw_output_vias {points lost tried_name} {
   }
   lmap item $points {
     lassign $item instance pin
-    if {[dict exists $moved "$instance $pin"]} {
+    if {"$instance $pin" in $left} {
+      continue
+    } elseif {[dict exists $moved "$instance $pin"]} {
       lreplace $item 2 3 {*}[dict get $moved "$instance $pin"]
     } else {
       set item
