@@ -139,11 +139,11 @@ bet_top_spare,core_area_um2,116386
 bet_top_spare,die_area_um2,116596
 bet_top_spare,excepted_endpoints,6252
 bet_top_spare,exceptions,15
-bet_top_spare,hold_slack_ns,0.004899
+bet_top_spare,hold_slack_ns,0.004992
 bet_top_spare,max_delays_ns,11.06
 bet_top_spare,period_ns,1.25
-bet_top_spare,power_mw,482.957
-bet_top_spare,setup_slack_ns,0.063023
+bet_top_spare,power_mw,483.002
+bet_top_spare,setup_slack_ns,0.052006
 bet_top_spare,synth_cells,30307
 bet_top_spare,timed_endpoints,40220
-bet_top_spare,wire_length_um,457581
+bet_top_spare,wire_length_um,458191
