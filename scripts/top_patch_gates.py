@@ -79,6 +79,10 @@ class Patch:
         if kind == "and2":
             return [("oa22", [("A1", d["A"]), ("A2", TIE), ("B1", d["B"]), ("B2", TIE), ("Y", d["Y"])]),
                     ("ao22", [("A1", d["A"]), ("A2", d["B"]), ("B1", TIE), ("B2", TIE), ("Y", d["Y"])])]
+        if kind == "ao22" and d["B1"] == d["B2"] and d["B1"] != TIE:
+            # (a & b) | c as (c | a) & (c | b)
+            x = d["B1"]
+            return [("ao22", pins), ("oa22", [("A1", x), ("A2", d["A1"]), ("B1", x), ("B2", d["A2"]), ("Y", d["Y"])])]
         return [(kind, pins)]
 
     def cell(self, kind, name, pins, target=None, drive="any"):
@@ -108,7 +112,7 @@ class Patch:
                 odd = self.parity.get(run, 0)
                 choices = [("inverter" if odd else "buffer", pins)] if role == "last" else \
                     [("buffer", pins), ("inverter", pins)]
-                found = [(self.nearest(choice, target, "any"), choice) for choice, _ in choices]
+                found = [(self.nearest(choice, target, "prefer"), choice) for choice, _ in choices]
                 found = [item for item in found if item[0] is not None]
                 if not found:
                     sys.exit("no free spare for %s (repeater)" % name)
@@ -167,8 +171,11 @@ def main():
     s = ["_19988_", "_19999_", "_20001_", "_20003_", "_20005_", "_20007_", "_20009_", "_19996_"]
     q = ["_06012_", "_06013_", "_06014_", "_06015_", "_06016_", "_06017_", "_06018_", "_06019_"]
     wd_n = ["_04395_", "_04396_", "_04397_", "_04398_", "_04399_", "_04400_", "_04401_", "_04402_"]
-    # the spare flop of each mask bit: the group beside its select register
-    flop_group = [8, 9, 10, 11, 14, 15, 20, 21]
+    # the spare flop of each mask bit: bits 4 to 7 in the group beside their
+    # select registers, bits 0 to 3 in the groups on either side of the cluster
+    # round select registers 0 to 3 (groups 8 to 11), whose NOR2 and AOI22
+    # spares the dump sequence needs
+    flop_group = [6, 7, 12, 13, 14, 15, 20, 21]
     n = ["spare_%d_flop_0_qn" % g for g in flop_group]
     for g in flop_group:
         patch.used.add("spare_%d_flop_0" % g)
@@ -186,7 +193,7 @@ def main():
     say("# flop SPARE REGISTER D=NET: a spare flop renamed to the revised register, D taken off its tie")
     say()
     say("# the mask flops are SDFH spares, which have only QN, so the patch reads the mask")
-    say("# inverted. Each mask flop stands beside the select bit of its partition, so the")
+    say("# inverted. Each mask flop stands near the select bit of its partition, so the")
     say("# write data and the read-back cross the spine instead of the one-cycle dump loop.")
     say()
 
@@ -203,7 +210,7 @@ def main():
     patch.priority = 0
     cell("ao22", "eco_search_23", [("A1", n[3]), ("A2", s[2]), ("B1", s[3]), ("B2", s[3]), ("Y", "search_23")], A)
     cell("oa22", "eco_pass_23", [("A1", n[2]), ("A2", s[2]), ("B1", n[3]), ("B2", s[3]), ("Y", "pass_23")], A)
-    cell("aoi22", "eco_none_23", [("A1", s[2]), ("A2", s[2]), ("B1", s[3]), ("B2", s[3]), ("Y", "none_23")], A)
+    cell("nor2", "eco_none_23", [("A", s[2]), ("B", s[3]), ("Y", "none_23")], A)
     cell("ao22", "eco_search_4", [("A1", "search_23"), ("A2", "none_below_2"), ("B1", "pass_23"), ("B2", "search_2"), ("Y", "search_4")], (185, 148))
     cell("oa22", "eco_none_below_4", [("A1", "none_below_2"), ("A2", T), ("B1", "none_23"), ("B2", T), ("Y", "none_below_4")], (185, 148))
     cell("buffer", "eco_search_4_drive", [("A", "search_4"), ("Y", "search_4_far")], (195, 148), "strong")
@@ -212,7 +219,7 @@ def main():
     cell("nor2", "eco_open_4", [("A", n[4]), ("B", s[4]), ("Y", "open_4")], B)
     cell("nor2", "eco_open_5", [("A", n[5]), ("B", s[5]), ("Y", "open_5")], B)
     cell("ao22", "eco_search_45", [("A1", n[5]), ("A2", s[4]), ("B1", s[5]), ("B2", s[5]), ("Y", "search_45")], B)
-    cell("aoi22", "eco_pass_45", [("A1", "open_4"), ("A2", "open_4"), ("B1", "open_5"), ("B2", "open_5"), ("Y", "pass_45")], B)
+    cell("nor2", "eco_pass_45", [("A", "open_4"), ("B", "open_5"), ("Y", "pass_45")], B)
     cell("nor2", "eco_none_45", [("A", s[4]), ("B", s[5]), ("Y", "none_45")], B)
     cell("ao22", "eco_search_6", [("A1", "none_below_4_far"), ("A2", "search_45"), ("B1", "search_4_far"), ("B2", "pass_45"), ("Y", "search_6")], (285, 148))
     cell("oa22", "eco_none_below_6", [("A1", "none_below_4_far"), ("A2", T), ("B1", "none_45"), ("B2", T), ("Y", "none_below_6")], (285, 148))
@@ -224,7 +231,7 @@ def main():
     cell("oa22", "eco_enter_7", [("A1", s[6]), ("A2", T), ("B1", "open_7"), ("B2", T), ("Y", "enter_7")], C)
     cell("oa22", "eco_keep_7", [("A1", n[6]), ("A2", s[6]), ("B1", "open_7"), ("B2", T), ("Y", "keep_7")], C)
     cell("nand2", "eco_unblocked_67", [("A", s[6]), ("B", "open_7"), ("Y", "unblocked_67")], C)
-    cell("aoi22", "eco_pass_67", [("A1", "open_6"), ("A2", "open_6"), ("B1", "open_7"), ("B2", "open_7"), ("Y", "pass_67")], C)
+    cell("nor2", "eco_pass_67", [("A", "open_6"), ("B", "open_7"), ("Y", "pass_67")], C)
     say()
     say("# select_last: no open bit above the lowest select bit")
     cell("ao22", "eco_select_last", [("A1", "none_below_6_far"), ("A2", "unblocked_67"), ("B1", "search_6_far"), ("B2", "pass_67"), ("Y", "select_last")], (334, 148))
@@ -239,7 +246,7 @@ def main():
     cell("nand2", "eco_next_n_4", [("A", "search_4_far"), ("B", "open_4"), ("Y", "next_n_4")], B)
     cell("oa22", "eco_enter_5", [("A1", "net3482"), ("A2", T), ("B1", "open_5"), ("B2", T), ("Y", "enter_5")], B)
     cell("oa22", "eco_keep_5", [("A1", "mask_n_4"), ("A2", "net3482"), ("B1", "open_5"), ("B2", T), ("Y", "keep_5")], B)
-    cell("aoi22", "eco_next_n_5", [("A1", "none_below_4_far"), ("A2", "enter_5"), ("B1", "search_4_far"), ("B2", "keep_5"), ("Y", "next_n_5")], B)
+    cell("ao22", "eco_next_5", [("A1", "none_below_4_far"), ("A2", "enter_5"), ("B1", "search_4_far"), ("B2", "keep_5"), ("Y", "next_5")], B)
     cell("nor2", "eco_open_1", [("A", "mask_n_1"), ("B", s[1]), ("Y", "open_1")], A)
     cell("nand2", "eco_next_n_1", [("A", s[0]), ("B", "open_1"), ("Y", "next_n_1")], A)
     cell("nor2", "eco_open_2", [("A", "mask_n_2"), ("B", "net3478"), ("Y", "open_2")], A)
@@ -269,19 +276,20 @@ def main():
     cell("inverter", "eco_mask_4", [("A", "mask_n_4"), ("Y", "mask_4")], (256, 148))
     cell("nor2", "eco_first_above_4", [("A", "mask_4"), ("B", "mask_n_5"), ("Y", "first_above_4")], (270, 148))
     cell("nand2", "eco_first_n_4", [("A", "clear_below_4_far"), ("B", "mask_4"), ("Y", "first_n_4")], (264, 150))
-    cell("nand2", "eco_first_n_5", [("A", "clear_below_4_far"), ("B", "first_above_4"), ("Y", "first_n_5")], (267, 146))
-    patch.priority = 3
+    cell("and2", "eco_first_5", [("A", "clear_below_4_far"), ("B", "first_above_4"), ("Y", "first_5")], (267, 146))
+    patch.priority = 0
     cell("xnor2", "eco_first_1", [("A", n[0]), ("B", "mask_below_2"), ("Y", "first_1")], (167, 145))
     cell("nor2", "eco_first_2", [("A", "mask_below_2"), ("B", "mask_n_2"), ("Y", "first_2")], (167, 152))
     cell("inverter", "eco_mask_3", [("A", "mask_n_3"), ("Y", "mask_3")], (194, 148))
     cell("nand2", "eco_open_above_2", [("A", "mask_n_2"), ("B", "mask_3"), ("Y", "open_above_2")], (185, 148))
     cell("nor2", "eco_first_3", [("A", "mask_below_2_far"), ("B", "open_above_2"), ("Y", "first_3")], (169, 143))
     say()
-    patch.priority = -1
+    patch.priority = -3
     say("# request bits: the lowest mask bit on launch, the next partition on advance")
     say("# launch and advance enter only the last gate before each request bit, because")
     say("# both arrive late. Bits 1 to 3 take them uninverted into an AO22 to keep the")
-    say("# inverter off the advance path.")
+    say("# inverter off the advance path, and take the AO22 spares beside the select")
+    say("# registers before any other cell.")
     for k, target in ((1, (167, 145)), (2, (167, 152)), (3, (169, 143))):
         cell("ao22", "eco_request_%d" % k, [("A1", "_19987_"), ("A2", "first_%d" % k),
                                              ("B1", "net12124"), ("B2", "next_%d" % k), ("Y", "dump_request_%d" % k)], target)
@@ -296,7 +304,14 @@ def main():
     cell("inverter", "eco_advance_n_east", [("A", "net4317"), ("Y", "advance_east_n")], (340, 149), "strong")
     say("# the request of partition 0 reads its mask flop beside it, not the read-back")
     cell("nor2", "eco_request_0", [("A", "launch_low_n"), ("B", n[0]), ("Y", "dump_request_0")], (162, 150))
-    for k, group, target in ((4, "middle", (264, 152)), (5, "middle", (267, 145)), (6, "east", (360, 150)), (7, "east", (360, 146))):
+    say("# bit 5 takes launch and advance uninverted into an AO22, as bits 1 to 3 do,")
+    say("# since its advance path is the longest of the middle pair")
+    cell("and2", "eco_launch_middle", [("A", "net5050"), ("B", "net11857"), ("Y", "launch_middle")], (267, 147))
+    patch.priority = -3
+    cell("ao22", "eco_request_5", [("A1", "launch_middle"), ("A2", "first_5"), ("B1", "net5818"), ("B2", "next_5"),
+                                    ("Y", "dump_request_5")], (267, 145))
+    patch.priority = -1
+    for k, group, target in ((4, "middle", (264, 152)), (6, "east", (360, 150)), (7, "east", (360, 146))):
         cell("oai22", "eco_request_%d" % k, [("A1", "launch_%s_n" % group), ("A2", "first_n_%d" % k),
                                               ("B1", "advance_%s_n" % group), ("B2", "next_n_%d" % k), ("Y", "dump_request_%d" % k)], target)
     old_request = ["_19987_", "_19998_", "_20000_", "_20002_", "_20004_", "_20006_", "_20008_", "_20010_"]
@@ -329,17 +344,20 @@ def main():
     move("_40789_", "B", "net5100", "net11913")
 
     say()
-    patch.priority = 1
+    patch.priority = 2
     say("# mask copies: a buffer beside each mask flop, then a repeater each %d um or" % SEGMENT)
     say("# less of wire towards the register block, the last near the middle of the")
     say("# read-back's loads (the read multiplexer, the write's hold term, the DUMP")
     say("# test). A repeater is the nearest free buffer or inverter, the last of each")
-    say("# run chosen so that the run inverts an even number of times.")
+    say("# run chosen so that the run inverts an even number of times. The copies,")
+    say("# which the scan reads, take their spares early; the repeaters take theirs last.")
     west_loads = 60.0
     for k in range(8):
         gx, gy = group_xy(flop_group[k])
         out = "mask_n_%d" % k
-        cell("buffer", "eco_mask_copy_%d" % k, [("A", n[k]), ("Y", out)], (gx, gy))
+        patch.priority = -1
+        cell("buffer", "eco_mask_copy_%d" % k, [("A", n[k]), ("Y", out)], (gx, gy), "prefer")
+        patch.priority = 2
         span = gx - west_loads
         count = max(1, math.ceil(span / SEGMENT))
         for step in range(1, count + 1):
@@ -365,16 +383,24 @@ def main():
     cell("nand2", "eco_mask_write_open_n", [("A", "_17582_"), ("B", "dump_idle"), ("Y", "mask_write_open_n")], (10, 148))
     cell("oa22", "eco_mask_keep", [("A1", "mask_read_n"), ("A2", "mask_write_open_n"), ("B1", "net4902"), ("B2", T), ("Y", "mask_keep")], (10, 147))
     cell("nor2", "eco_mask_write", [("A", "mask_keep"), ("B", "net5051"), ("Y", "mask_write")], (8, 147))
-    say("# write enable and hold term fan out through buffers, one for the low bits")
-    say("# beside the write data and one for the high bits")
-    cell("buffer", "eco_mask_write_low", [("A", "mask_write"), ("Y", "mask_write_low")], (8, 148))
-    cell("buffer", "eco_mask_write_high", [("A", "mask_write"), ("Y", "mask_write_high")], (10, 140))
-    cell("buffer", "eco_mask_keep_high", [("A", "mask_keep"), ("Y", "mask_keep_high")], (10, 140))
     say()
     patch.priority = 1
-    say("# mask registers, reset to ones: the next value is formed beside the write data")
-    say("# and crosses the spine to its flop through a buffer, with a repeater each")
-    say("# %d um or less of wire beyond the first" % WRITE_SEGMENT)
+    say("# mask registers, reset to ones: the next value is formed beside each flop, so")
+    say("# the hold term reads the flop's own output and the register's loop stays")
+    say("# local. The write enable and the hold term run east along the spine as one")
+    say("# chain of buffers each, every flop taking the stage nearest west of it; each")
+    say("# write data bit runs to its flop through a buffer and a repeater each %d um" % WRITE_SEGMENT)
+    say("# or less of wire beyond the first. The next-value gates take the AOI22 spares")
+    say("# beside the flops before any other cell.")
+    stages = [60.0, 150.0, 240.0, 330.0]
+    taps = {}
+    for signal in ("mask_write", "mask_keep"):
+        net = signal
+        for number, x in enumerate(stages):
+            out = "%s_%d" % (signal, number)
+            cell("buffer", "eco_%s_stage_%d" % (signal, number), [("A", net), ("Y", out)], (x, 148.0), "prefer")
+            taps.setdefault(signal, []).append((x, out))
+            net = out
     wd_loc = {}
     for k, name in enumerate(wd_n):
         # the write data's drivers stand beside the APB write register
@@ -383,22 +409,24 @@ def main():
     flops = []
     for k in range(8):
         w = wd_loc[wd_n[k]]
-        write, keep = ("mask_write_low", "mask_keep") if k < 4 else ("mask_write_high", "mask_keep_high")
-        cell("aoi22", "eco_mask_next_%d" % k, [("A1", write), ("A2", wd_n[k]), ("B1", keep), ("B2", mw[k]), ("Y", "mask_next_%d" % k)], w)
-        far = "mask_next_far_%d" % k
-        cell("buffer", "eco_mask_next_drive_%d" % k, [("A", "mask_next_%d" % k), ("Y", far)], "eco_mask_next_%d" % k,
-             "weak" if k < 2 else "prefer")
-        d = far
-        gx, _ = group_xy(flop_group[k])
+        gx, gy = group_xy(flop_group[k])
+        data = "write_data_far_n_%d" % k
+        cell("buffer", "eco_write_data_drive_%d" % k, [("A", wd_n[k]), ("Y", data)], w, "prefer")
         span = gx - w[0]
         count = math.ceil(span / WRITE_SEGMENT)
         for step in range(1, count):
             last = step == count - 1
-            net = "mask_next_east_%d" % k if last else "mask_next_%d_%d" % (k, step)
-            cell("repeater", "eco_mask_next_repeat_%d_%d" % (k, step), [("A", d), ("Y", net)],
-                 (w[0] + span * step / count, 148.0), ("last" if last else "any", "next_%d" % k))
-            d = net
-        flops.append("flop spare_%d_flop_0 u_regs.dump_mask[%d]$_SDFFE_PP1P_ D=%s" % (flop_group[k], k, d))
+            net = "write_data_east_n_%d" % k if last else "write_data_n_%d_%d" % (k, step)
+            cell("repeater", "eco_write_data_repeat_%d_%d" % (k, step), [("A", data), ("Y", net)],
+                 (w[0] + span * step / count, 148.0), ("last" if last else "any", "data_%d" % k))
+            data = net
+        write = [net for x, net in taps["mask_write"] if x <= gx][-1]
+        keep = [net for x, net in taps["mask_keep"] if x <= gx][-1]
+        patch.priority = -4
+        cell("aoi22", "eco_mask_next_%d" % k, [("A1", write), ("A2", data), ("B1", keep), ("B2", n[k]),
+                                                ("Y", "mask_next_%d" % k)], (gx, gy))
+        patch.priority = 1
+        flops.append("flop spare_%d_flop_0 u_regs.dump_mask[%d]$_SDFFE_PP1P_ D=mask_next_%d" % (flop_group[k], k, k))
     patch.lines.extend(flops)
     say()
     say("# dump start only with a partition selected, the mask tested beside the dump")
@@ -427,6 +455,17 @@ def main():
     for k, (kind, pins, inst, pin, old) in enumerate(read_terms):
         patch.lines.append("cell %s eco_read_mask_%d %s Y=read_mask_%d" % (kind, k, pins % (R, mw[k]), k))
         move(inst, pin, old, "read_mask_%d" % k)
+
+    # a mask flop's output feeds its copy buffer and its next-value gate only;
+    # every other reader takes the copy beside it, so the flow puts no buffer
+    # of its own on the flop (it buffers any net read by four new cells)
+    own = {}
+    for k in range(8):
+        own[n[k]] = ("eco_mask_copy_%d" % k, "eco_mask_next_%d" % k)
+    for index, spec in enumerate(patch.specs):
+        priority, line, kind, name, pins, target, drive = spec
+        pins = [(pin, "mask_n_%d" % n.index(net) if net in own and name not in own[net] else net) for pin, net in pins]
+        patch.specs[index] = (priority, line, kind, name, pins, target, drive)
 
     for name in ("_43997_", "_51702_", "_33051_", "u_dump.select[0]$_SDFFE_PP0P_"):
         if name not in pos:
