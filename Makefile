@@ -302,6 +302,7 @@ handoff: layouts
 	  $(TOP_ECO)/flat/bet_top.spef $(TOP_ECO)/flat/bet_part.spef
 	$(MAKE) grade-top-views compact-top-views
 	$(MAKE) $(SPARE_TOP_VIEWS) spare-flat
+	$(MAKE) $(MECO_TOP_VIEWS) meco-flat meco-masks
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,$(PART),$(PART_BUILD),$(PART_VIEWS),build/bet_top/flat)
 	$(call handoff_level,frozen,bet_top,build/bet_top,build/bet_top/views,build/bet_top/flat)
@@ -313,9 +314,13 @@ handoff: layouts
 	$(call handoff_level,compact,bet_top,$(COMPACT_TOP),$(COMPACT_TOP)/views,$(COMPACT_FLAT))
 	$(call handoff_level,spare,$(PART),build/bet_part_spare,build/bet_part_spare/views,build/bet_top_spare/flat)
 	$(call handoff_level,spare,bet_top,build/bet_top_spare,build/bet_top_spare/views,build/bet_top_spare/flat)
+	$(call handoff_level,meco,$(PART),$(MECO_PART),$(MECO_PART)/views,$(MECO_FLAT))
+	$(call handoff_level,meco,bet_top,$(MECO_TOP),$(MECO_TOP)/views,$(MECO_FLAT))
+	cp $(MECO_PART)/changed_masks.txt $(HANDOFF)/meco/$(PART)/changed_masks.txt
+	cp $(MECO_TOP)/changed_masks.txt $(HANDOFF)/meco/bet_top/changed_masks.txt
 	$(call handoff_grade_sdc,$(PART))
 	$(call handoff_grade_sdc,bet_top)
-	for set in frozen eco grade compact spare; do \
+	for set in frozen eco grade compact spare meco; do \
 	  (cd $(HANDOFF)/$$set && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS); \
 	  cat $(HANDOFF)/$$set/SHA256SUMS; \
 	done
@@ -330,13 +335,16 @@ READBACK_MARGIN := 15
 
 handoff-check:
 	failed=0; \
-	for set in frozen eco grade compact spare; do \
+	for set in frozen eco grade compact spare meco; do \
 	  kit=""; logs=build/bet_top/logs; \
 	  if [ $$set = eco ]; then kit=KIT_DIR=$(KIT_UPDATE); logs=$(TOP_ECO)/logs; fi; \
 	  if [ $$set = grade ]; then kit="GRADE=900 KIT_DIR=$(KIT_UPDATE) READBACK_SDC=bet_top_900.func.sdc"; logs=$(GRADE_LOGS); fi; \
 	  if [ $$set = compact ]; then kit="DERIVATIVE=compact KIT_DIR=$(KIT_UPDATE)"; logs=$(COMPACT_TOP)/logs; fi; \
 	  if [ $$set = spare ]; then \
 	    kit="KIT_DIR=$(KIT_UPDATE) PART_REPORT=build/signoff/$(PART)_spare/report.json"; logs=build/bet_top_spare/logs; \
+	  fi; \
+	  if [ $$set = meco ]; then \
+	    kit="KIT_DIR=$(KIT_UPDATE) PART_REPORT=build/signoff/$(PART)_meco/report.json"; logs=$(MECO_TOP)/logs; \
 	  fi; \
 	  for corner in slow typical fast; do \
 	    log=$(HANDOFF)/readback.$$set.$$corner.log; \

@@ -75,6 +75,15 @@ top-gates: $(MECO_SPARE_TOP)/6_final.def scripts/top_patch_gates.py scripts/spar
 	  --output $(MECO_TOP)/bet_top.gates
 	diff -u eco/bet_top.gates $(MECO_TOP)/bet_top.gates
 
+# the metal-only top's own views for the hand-off, one corner a session
+MECO_TOP_VIEWS := $(addprefix $(MECO_TOP)/views/bet_top.,lef slow.lib typical.lib fast.lib)
+
+$(MECO_TOP)/views/bet_top.%.lib: $(MECO_TOP)/6_final.odb flow/bet_top/eco_views.tcl constraints/bet_top.views.sdc \
+  constraints/bet_top.common.sdc $(MECO_PART_VIEWS)
+	VIEW_LEVEL=meco VIEW_CORNER=$* $(call place_and_route,flow/bet_top/eco_views.tcl,$(MECO_TOP)/logs/own_views_$*.log)
+
+$(MECO_TOP)/views/bet_top.lef: $(MECO_TOP)/views/bet_top.slow.lib ;
+
 # pictures
 $(MECO_PART)/6_final.png: $(MECO_PART)/6_final.def flow/bet_part/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/bet_part/picture.tcl \

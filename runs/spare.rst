@@ -8,8 +8,10 @@ second build gave byte-identical DEFs) and signed off whole with
 ``--record`` on those layouts. At commit b1b9dea the partition's spare
 outputs gained a V1 via each and close via pairs were spread (run record
 "Metal-only revision", section "Holding M1 in the partition"); that
-partition was built again at six threads and signed off again, and the top
-has not yet been built on it.
+partition was built again at six threads and signed off again. At commit
+f30341d the top took the same steps and was built again on that partition
+(``make spare-top``, six threads) and signed off again; the figures below
+are those of f30341d where they name the top.
 
 Mix and grid
 ------------
@@ -103,12 +105,28 @@ levels.
      - +8.0 / +35.1
      - +216.9 / +20.9
      - +312.5 / +11.2
-   * - top after
+   * - top after (9f7bbb4)
      - +31.6 / +31.7
      - +195.6 / +18.6
      - +281.7 / +9.1
+   * - top after (f30341d)
+     - +25.3 / +31.0
+     - +224.0 / +18.3
+     - +310.1 / +8.7
 
 No repair ran and no cell was added besides the spares.
+
+At f30341d the top's route gave each of its 494 spare outputs a V1 via and
+M2 patch on a net of its own and held all 1,596 spare pins at their chosen
+points while the router worked. It found 3,821 pairs of close vias of one
+net on one M2 track, moved one pin of each to another track over three
+rounds (782 and 73 pairs left after the first two, 24 at the end), released
+16 moved pins at router markers, and drew 41 lost output vias again; one,
+``spare_11_xnor2_0/Y``, had no point clear of the routed metal and was left
+without a via. It is listed in ``build/bet_top_spare/spares_without_via.txt``,
+which the metal-only mapping and the top's patch generator read, so no
+change uses that spare. The route ended with no router marker, no antenna
+violation and no M1 wire.
 
 Sign-off
 --------
@@ -124,16 +142,23 @@ added and none moved, removed or resized; its own checks (utilization,
 banned cells, die, rows, macros and pins, SLVT, bank hold buffers and clock
 slew) passed again. ``runs/signoff.csv`` holds this run's figures.
 
+The top's whole run at f30341d, on the partition of b1b9dea, recorded
+with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bet_top_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - bet_part_spare
-     - bet_top_spare
+     - bet_part_spare (9f7bbb4)
+     - bet_top_spare (9f7bbb4; f30341d)
      - ECO levels (release 1.0 kit update)
    * - setup / hold slack
      - +25.5 / +6.2 ps
-     - +63.0 / +4.9 ps
+     - +63.0 / +4.9 ps; +52.0 / +5.0 ps
      - +25.7 / +6.2 and +31.6 / +6.9 ps
    * - static IR, VDD / VSS
      - 0.286 / 0.397%
@@ -141,7 +166,7 @@ slew) passed again. ``runs/signoff.csv`` holds this run's figures.
      - 
    * - power
      - 58.98 mW
-     - 482.96 mW
+     - 482.96 mW; 483.00 mW
      - 
    * - cells added, moved, removed, resized
      - 885, 0, 0, 0
@@ -157,7 +182,9 @@ The top's drop is with the staggered bump map (``runs/bump_map.rst``).
 Own checks
 ----------
 
-``make spare-checks`` passed: starting utilization 53.9%, no banned cell,
+``make spare-checks`` passed at 9f7bbb4 and again at f30341d on the rebuilt
+top (flat figures of f30341d in the second table): starting utilization
+53.9%, no banned cell,
 die, rows, macros and pins as the kit-update layouts have them, the top's
 pins in release 1.0's order, SLVT 0.1% and 0.0%, 1,543 hold buffers on 639
 of 640 bank inputs, bank clock slew 23.8 ps typical, channels 6.48 um, drop
@@ -191,6 +218,38 @@ corner:
 
 Insertion is 582.3 ps against the 595 ps limit (576.1 ps on the kit-update
 layouts), so the spare flops took 6.2 ps of the 18.9 ps margin.
+
+.. list-table:: ``make spare-flat`` on the top of f30341d
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+     - Insertion
+     - Skew
+   * - slow
+     - +26.6 ps
+     - +25.4 ps
+     - 583.7 ps
+     - 36.6 ps
+   * - typical
+     - +237.5 ps
+     - +13.4 ps
+     - 444.4 ps
+     - 24.8 ps
+   * - fast
+     - +315.4 ps
+     - +5.0 ps
+     - 370.3 ps
+     - 28.2 ps
+   * - shift, slow / typical / fast
+     - +109.6 / +449.7 / +635.1 ps
+     - +25.4 / +13.4 / +5.0 ps
+     - as func
+     - as func
+
+Scan shift passed through all 19 chains with 0 bits wrong, the four-state
+reset passed, and the drop sums read 1.525% (VDD) and 2.041% (VSS).
 
 Hand-off
 --------

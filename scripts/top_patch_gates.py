@@ -26,13 +26,20 @@ WEAK = ("BUFx2", "INVx1")
 
 # Spares that no mapping may take: group 15's logic and two buffers of group
 # 14 stand under a crowded patch of M2, where the router stopped (DRT-0073)
-# on every mapping that used them; group 15's flop holds mask bit 5.
+# on every mapping of the earlier spare base that used them, and left 103
+# markers there on the base whose spare pins hold their vias; group 15's
+# flop holds mask bit 5.
 CROWDED = {"spare_14_buffer_1", "spare_14_buffer_2"}
 
 # an alternative form of a cell (a NOR2 as an AOI22 with paired inputs) is
 # taken only when it stands this much nearer than the nearest spare of the
 # cell's own kind, since paired inputs load the nets that they read twice
 ALTERNATIVE_GAIN = 10.0
+
+# a weak spare (INVx1, BUFx2) counts as this much further away, in um, where
+# a strong one is preferred; a repeater of the write data is never an INVx1,
+# which broke the slew limit over 120 um of wire there
+WEAK_PENALTY = 15.0
 
 # longest run of read-back wire, in um, that one spare buffer drives
 SEGMENT = 100.0
@@ -63,8 +70,10 @@ class Patch:
                 continue
             if drive == "weak" and not master.startswith(WEAK):
                 continue
-            if drive == "prefer" and not master.startswith(STRONG):
-                penalty = 15.0
+            if drive == "repeat" and master.startswith("INVx1"):
+                continue
+            if drive in ("prefer", "repeat") and not master.startswith(STRONG):
+                penalty = WEAK_PENALTY
             distance = abs(x - target[0]) + abs(y - target[1])
             if best is None or distance + penalty < best[0]:
                 best = (distance + penalty, distance, name)
@@ -108,11 +117,11 @@ class Patch:
             if kind == "repeater":
                 # buffer or inverter, whichever is nearer; the run's last one
                 # restores the polarity
-                role, run = drive
+                role, run, mode = drive
                 odd = self.parity.get(run, 0)
                 choices = [("inverter" if odd else "buffer", pins)] if role == "last" else \
                     [("buffer", pins), ("inverter", pins)]
-                found = [(self.nearest(choice, target, "prefer"), choice) for choice, _ in choices]
+                found = [(self.nearest(choice, target, mode), choice) for choice, _ in choices]
                 found = [item for item in found if item[0] is not None]
                 if not found:
                     sys.exit("no free spare for %s (repeater)" % name)
@@ -245,7 +254,10 @@ def main():
     cell("aoi22", "eco_next_n_7", [("A1", "none_below_6_far"), ("A2", "enter_7"), ("B1", "search_6_far"), ("B2", "keep_7"), ("Y", "next_n_7")], C)
     cell("nand2", "eco_next_n_4", [("A", "search_4_far"), ("B", "open_4"), ("Y", "next_n_4")], B)
     cell("oa22", "eco_enter_5", [("A1", "net3482"), ("A2", T), ("B1", "open_5"), ("B2", T), ("Y", "enter_5")], B)
-    cell("oa22", "eco_keep_5", [("A1", "mask_n_4"), ("A2", "net3482"), ("B1", "open_5"), ("B2", T), ("Y", "keep_5")], B)
+    # open_5 reaches the hold term of bit 5 through a buffer of its own, since
+    # that OA22 may stand some 60 um off and a NOR2x1 broke the slew limit there
+    cell("buffer", "eco_open_5_drive", [("A", "open_5"), ("Y", "open_5_far")], (270, 148), "prefer")
+    cell("oa22", "eco_keep_5", [("A1", "mask_n_4"), ("A2", "net3482"), ("B1", "open_5_far"), ("B2", T), ("Y", "keep_5")], B)
     cell("ao22", "eco_next_5", [("A1", "none_below_4_far"), ("A2", "enter_5"), ("B1", "search_4_far"), ("B2", "keep_5"), ("Y", "next_5")], B)
     cell("nor2", "eco_open_1", [("A", "mask_n_1"), ("B", s[1]), ("Y", "open_1")], A)
     cell("nand2", "eco_next_n_1", [("A", s[0]), ("B", "open_1"), ("Y", "next_n_1")], A)
@@ -273,7 +285,7 @@ def main():
     cell("inverter", "eco_mask_7", [("A", n[7]), ("Y", "mask_7")], (352, 142))
     cell("nand2", "eco_first_n_6", [("A", "clear_below_6"), ("B", "mask_6"), ("Y", "first_n_6")], (355, 150))
     cell("nand2", "eco_first_n_7", [("A", "clear_below_7"), ("B", "mask_7"), ("Y", "first_n_7")], (355, 142))
-    cell("inverter", "eco_mask_4", [("A", "mask_n_4"), ("Y", "mask_4")], (256, 148))
+    cell("inverter", "eco_mask_4", [("A", "mask_n_4"), ("Y", "mask_4")], (256, 148), "strong")
     cell("nor2", "eco_first_above_4", [("A", "mask_4"), ("B", "mask_n_5"), ("Y", "first_above_4")], (270, 148))
     cell("nand2", "eco_first_n_4", [("A", "clear_below_4_far"), ("B", "mask_4"), ("Y", "first_n_4")], (264, 150))
     cell("and2", "eco_first_5", [("A", "clear_below_4_far"), ("B", "first_above_4"), ("Y", "first_5")], (267, 146))
@@ -283,6 +295,8 @@ def main():
     cell("inverter", "eco_mask_3", [("A", "mask_n_3"), ("Y", "mask_3")], (194, 148))
     cell("nand2", "eco_open_above_2", [("A", "mask_n_2"), ("B", "mask_3"), ("Y", "open_above_2")], (185, 148))
     cell("nor2", "eco_first_3", [("A", "mask_below_2_far"), ("B", "open_above_2"), ("Y", "first_3")], (169, 143))
+    # first_3 may stand some 60 um off its request gate: a buffer drives it there
+    cell("buffer", "eco_first_3_drive", [("A", "first_3"), ("Y", "first_3_far")], "eco_first_3", "prefer")
     say()
     patch.priority = -3
     say("# request bits: the lowest mask bit on launch, the next partition on advance")
@@ -291,7 +305,7 @@ def main():
     say("# inverter off the advance path, and take the AO22 spares beside the select")
     say("# registers before any other cell.")
     for k, target in ((1, (167, 145)), (2, (167, 152)), (3, (169, 143))):
-        cell("ao22", "eco_request_%d" % k, [("A1", "_19987_"), ("A2", "first_%d" % k),
+        cell("ao22", "eco_request_%d" % k, [("A1", "_19987_"), ("A2", "first_3_far" if k == 3 else "first_%d" % k),
                                              ("B1", "net12124"), ("B2", "next_%d" % k), ("Y", "dump_request_%d" % k)], target)
     patch.priority = 0
     for k in (1, 2, 3):
@@ -365,7 +379,7 @@ def main():
             last = step == count
             net = mw[k] if last else "mask_copy_%d_%d" % (k, step)
             cell("repeater", "eco_mask_copy_repeat_%d_%d" % (k, step), [("A", out), ("Y", net)], (x, 148.0),
-                 ("last" if last else "any", k))
+                 ("last" if last else "any", k, "prefer"))
             out = net
 
     say()
@@ -418,7 +432,7 @@ def main():
             last = step == count - 1
             net = "write_data_east_n_%d" % k if last else "write_data_n_%d_%d" % (k, step)
             cell("repeater", "eco_write_data_repeat_%d_%d" % (k, step), [("A", data), ("Y", net)],
-                 (w[0] + span * step / count, 148.0), ("last" if last else "any", "data_%d" % k))
+                 (w[0] + span * step / count, 148.0), ("last" if last else "any", "data_%d" % k, "repeat"))
             data = net
         write = [net for x, net in taps["mask_write"] if x <= gx][-1]
         keep = [net for x, net in taps["mask_keep"] if x <= gx][-1]

@@ -37,6 +37,7 @@ foreach name $changed {
   }
 }
 puts "held as special nets: [hold_as_special $changed]"
+
 set cells_before [inst_signature]
 
 # changed nets from M2 up
@@ -86,6 +87,143 @@ if {$markers} {
     puts "route: mapping again without [join $avoid]"
   }
   error "$markers router markers are left"
+}
+
+# patch wires beside the clock trunk
+# held as special nets, the trunk's wires on M6 and M7 keep only the layer's
+# own spacing, and patch wires on the next track along the spine slowed every
+# trunk stage by some 3 ps (flat insertion 600.1 ps at the slow corner
+# against 583.7 ps on the spare base and the 595 ps limit; 586.6 ps with the
+# patch kept to M2 to M5, which then missed setup by 152 ps). Each changed
+# net with a piece on the track next to a clock wire there is routed again
+# with that piece of track blocked, twice at most.
+proc clock_boxes {layers} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $layers} {
+          dict lappend found [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc beside_clock {names clocks} {
+  set tech [ord::get_db_tech]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set found {}
+  foreach name $names {
+    set wire [[find_net $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set lname [$layer getName]
+      if {![dict exists $clocks $lname]} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      foreach box [dict get $clocks $lname] {
+        lassign $box cx0 cy0 cx1 cy1
+        if {$horizontal} {
+          set gap [expr {max($cy0 - $y1, $y0 - $cy1)}]
+          set from [expr {max($x0, $cx0)}]
+          set to [expr {min($x1, $cx1)}]
+          set piece [list $from $y0 $to $y1]
+        } else {
+          set gap [expr {max($cx0 - $x1, $x0 - $cx1)}]
+          set from [expr {max($y0, $cy0)}]
+          set to [expr {min($y1, $cy1)}]
+          set piece [list $x0 $from $x1 $to]
+        }
+        if {$gap > 0 && $gap < $pitch && $to > $from} {
+          lappend found [list $name $lname $piece]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# markers between wires, leaving out those that a blocked piece of track
+# raises against held wires at its ends, which go with the blocks
+proc wire_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach {-> sources} [regexp -all -inline {violation type: [^\n]*\n\s*srcs: ([^\n]*)} $text] {
+    if {[string first "obstruction" $sources] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set clock_wires [clock_boxes {M6 M7}]
+set track_blocks {}
+for {set round 0} {$round < 2} {incr round} {
+  set beside [beside_clock $changed $clock_wires]
+  set nets [lsort -unique [lmap item $beside {lindex $item 0}]]
+  puts "changed nets with wire on the track next to a clock wire on M6 or M7: [llength $nets] ([llength $beside] pieces)"
+  if {![llength $nets]} {
+    break
+  }
+  foreach item $beside {
+    lassign $item name lname piece
+    lappend track_blocks [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $lname] {*}$piece]
+  }
+  global_route -start_incremental
+  foreach name $nets {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set again {}
+  foreach item $vias {
+    set net [[[find_inst [lindex $item 0]] findITerm [lindex $item 1]] getNet]
+    if {[$net getName] in $nets} {
+      lappend again $item
+    }
+  }
+  puts "base V1 vias laid again into [draw_pin_vias $again] nets"
+  detailed_route {*}$route_options -output_drc $drc_report
+  set pass 1
+  while {[wire_markers $drc_report] && $pass < 3} {
+    detailed_route {*}$route_options -output_drc $drc_report
+    incr pass
+  }
+  set markers [wire_markers $drc_report]
+  puts "router markers: $markers between wires ([route_markers $drc_report] with those at the blocked\
+    pieces of track) after the nets beside clock wires were routed again, $pass passes"
+  if {$markers} {
+    error "$markers router markers are left after the nets beside clock wires were routed again"
+  }
+}
+foreach blockage $track_blocks {
+  odb::dbObstruction_destroy $blockage
+}
+if {[llength $track_blocks]} {
+  detailed_route -check_only -output_drc $reports/5_route_unblocked.rpt
+  if {[route_markers $reports/5_route_unblocked.rpt]} {
+    error "[route_markers $reports/5_route_unblocked.rpt] router markers with the blocked pieces of track open again"
+  }
 }
 
 # base nets that the patch left with their driver alone: the router routes
