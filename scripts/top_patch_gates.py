@@ -24,12 +24,19 @@ KINDS = {"INVx1": "inverter", "INVx2": "inverter", "BUFx2": "buffer", "BUFx4": "
 STRONG = ("BUFx4", "INVx2")
 WEAK = ("BUFx2", "INVx1")
 
-# Spares that no mapping may take: group 15's logic and two buffers of group
-# 14 stand under a crowded patch of M2, where the router stopped (DRT-0073)
-# on every mapping of the earlier spare base that used them, and left 103
-# markers there on the base whose spare pins hold their vias; group 15's
-# flop holds mask bit 5.
+# Spares that no mapping may take: two buffers of group 14 stand under a
+# crowded patch of M2, where the router stopped (DRT-0073) on every mapping
+# of the earlier spare base that used them; group 15's logic gates there left
+# 103 markers on the base whose spare pins hold their vias.
 CROWDED = {"spare_14_buffer_1", "spare_14_buffer_2"}
+
+# Group 15's spares serve only as repeaters of a run, whose two pins the
+# crowded M2 there leaves room for; its flop holds mask bit 5
+CHAIN_ONLY = ("spare_15_",)
+
+# Spares at which the metal-only route left markers on every mapping of the
+# generated forms that used them, which the flow then mapped again without
+ROUTE_AVOID = {"spare_20_oa22_0", "spare_20_aoi22_0", "spare_20_inverter_0", "spare_12_xnor2_0"}
 
 # an alternative form of a cell (a NOR2 as an AOI22 with paired inputs) is
 # taken only when it stands this much nearer than the nearest spare of the
@@ -41,11 +48,27 @@ ALTERNATIVE_GAIN = 10.0
 # which broke the slew limit over 120 um of wire there
 WEAK_PENALTY = 15.0
 
+# run of wire, in um, that a repeater's output may reach, 1.3 times as far
+# where no driver is nearer: BUFx4, INVx2, the x2 gates (BUFx2, XOR2, XNOR2,
+# OA22) and INVx1. Over the slew limit of 320 ps at the slow corner were an
+# INVx2 over 124 um and an INVx1 over 81 um; a BUFx4 over 175 um and an XOR2
+# over 103 um were not.
+STRONG_REACH = 130.0
+WEAK_REACH = 80.0
+INVX1_REACH = 50.0
+INVX2_REACH = 95.0
+END_SHARE = 0.6
+
+# a run's repeaters: buffers and inverters, XOR2 and XNOR2 spares with one
+# input on the group's tie-low net, which pass or invert the other, and OA22
+# spares with one input of each pair on it, which pass the other (all x2)
+DRIVERS = ("buffer", "inverter", "xor2", "xnor2", "oa22")
+
 # longest run of read-back wire, in um, that one spare buffer drives
-SEGMENT = 100.0
+SEGMENT = 85.0
 
 # longest run of write wire, in um, from one spare buffer to a single flop
-WRITE_SEGMENT = 130.0
+WRITE_SEGMENT = 90.0
 
 
 class Patch:
@@ -63,7 +86,7 @@ class Patch:
     def nearest(self, kind, target, drive):
         best = None
         for name, (master, x, y) in self.spares.items():
-            if name in self.used or self.kind_of(name) != kind:
+            if name in self.used or self.kind_of(name) != kind or name.startswith(CHAIN_ONLY):
                 continue
             penalty = 0.0
             if drive == "strong" and not master.startswith(STRONG):
@@ -99,6 +122,98 @@ class Patch:
         self.lines.append(None)
         self.specs.append((self.priority, index, kind, name, pins, target, drive))
 
+    def chain(self, prefix, source, start, end, out, first=1.0):
+        """A run of repeaters from the output net `start` of cell `source` to
+        the net `out` near the point `end`, resolved at this priority."""
+        index = len(self.lines)
+        self.lines.append(None)
+        self.specs.append((self.priority, index, "chain", prefix, (source, start, out, first), end, "chain"))
+
+    def reach(self, master):
+        if master.startswith("INVx1"):
+            return INVX1_REACH
+        if master.startswith("INVx2"):
+            return INVX2_REACH
+        return STRONG_REACH if master.startswith(STRONG) else WEAK_REACH
+
+    def resolve_chain(self, prefix, source, start, out, first, end, placed, masters):
+        """Repeaters placed by reach: from the last driver, the free buffer or
+        inverter (never an INVx1) that gets furthest towards the end within the
+        driver's reach; the last one chosen so that the run inverts an even
+        number of times."""
+        point, master = placed[source], masters[source]
+        stages = []
+        odd = False
+        while True:
+            # the source's first step is shorter where it also drives loads
+            # of its own round it
+            reach = self.reach(master) * (first if not stages else 1.0)
+            distance = abs(end[0] - point[0]) + abs(end[1] - point[1])
+            # the run ends close enough to its end point that the last driver
+            # also reaches the loads spread round it
+            if distance <= END_SHARE * reach and not odd and stages:
+                break
+            best = None
+            # a longer step only where no driver is in reach, and an INVx1,
+            # which broke the slew limit over 60 to 120 um of wire, only where
+            # no other driver is, with a reach of its own of 40 um
+            for tier, stretch, weakest in ((0, 1.0, False), (1, 1.3, False), (2, 1.0, True), (3, 1.3, True)):
+                if best is not None:
+                    break
+                best = self.chain_step(point, end, reach * stretch, distance, odd, weakest)
+            if best is None:
+                free = sorted(round(x) for name, (cmaster, x, y) in self.spares.items()
+                              if name not in self.used and KINDS[cmaster.split("_ASAP7")[0]] in ("buffer", "inverter")
+                              and abs(y - end[1]) <= 25)
+                sys.exit("%s: no buffer or inverter within %.0f um of (%.1f, %.1f) towards (%.1f, %.1f); free drivers at x %s"
+                         % (prefix, 1.6 * reach, point[0], point[1], end[0], end[1], free))
+            _, name, kind, master, point = best
+            self.used.add(name)
+            stages.append((kind, name))
+            odd ^= kind in ("inverter", "xnor2")
+            if len(stages) > 12:
+                sys.exit("%s: the run does not converge" % prefix)
+        lines = []
+        net = start
+        for number, (kind, name) in enumerate(stages, 1):
+            following = out if number == len(stages) else "%s_%d" % (out, number)
+            if kind == "oa22":
+                pins = "A1=%s A2=tie_low B1=%s B2=tie_low" % (net, net)
+            elif kind in ("xor2", "xnor2"):
+                pins = "A=%s B=tie_low" % net
+            else:
+                pins = "A=%s" % net
+            lines.append("cell %s %s_%d %s Y=%s at=%s" % (kind, prefix, number, pins, following, name))
+            net = following
+        return "\n".join(lines)
+
+    def chain_step(self, point, end, reach, distance, odd, weakest):
+            best = None
+            for name, (cmaster, x, y) in self.spares.items():
+                kind = KINDS[cmaster.split("_ASAP7")[0]]
+                if name in self.used or kind not in DRIVERS or (cmaster.startswith("INVx1") and not weakest):
+                    continue
+                step = abs(x - point[0]) + abs(y - point[1])
+                # an OA22 repeater loads its driver with two input pins
+                if step > reach * (0.85 if kind == "oa22" else 1.0) or abs(y - end[1]) > 25:
+                    continue
+                left = abs(end[0] - x) + abs(end[1] - y)
+                if left >= distance - 10 and distance > 30:
+                    continue
+                inverts = kind in ("inverter", "xnor2")
+                if distance <= reach or left <= END_SHARE * self.reach(cmaster):
+                    # a stage that can reach the end: it must leave the run even
+                    if odd != inverts:
+                        continue
+                    score = (0, left)
+                else:
+                    # strong drivers first; XOR2, XNOR2 and OA22 before
+                    # buffers and inverters, which the rest of the patch needs
+                    score = (1, left + (0 if cmaster.startswith(STRONG) else 10) + (8 if kind in ("buffer", "inverter") else 0))
+                if best is None or score < best[0]:
+                    best = (score, name, kind, cmaster, (x, y))
+            return best
+
     def text(self, line=""):
         self.lines.append(line)
 
@@ -107,7 +222,12 @@ class Patch:
 
     def resolve(self):
         placed = {}
+        masters = {}
         for _, index, kind, name, pins, target, drive in sorted(self.specs, key=lambda s: (s[0], s[1])):
+            if kind == "chain":
+                source, start, out, first = pins
+                self.lines[index] = self.resolve_chain(name, source, start, out, first, target, placed, masters)
+                continue
             if isinstance(target, str):
                 target = placed[target]
             if target is None:
@@ -129,6 +249,7 @@ class Patch:
                 self.parity[run] = odd ^ (chosen == "inverter")
                 self.used.add(spare)
                 placed[name] = self.spares[spare][1:]
+                masters[name] = self.spares[spare][0]
                 self.lines[index] = "cell %s %s %s at=%s" % (chosen, name, " ".join("%s=%s" % kv for kv in pins), spare)
                 continue
             best = None
@@ -143,10 +264,59 @@ class Patch:
                 sys.exit("no free spare for %s (%s)" % (name, kind))
             self.used.add(best[1])
             placed[name] = self.spares[best[1]][1:]
+            masters[name] = self.spares[best[1]][0]
             self.lines[index] = "cell %s %s %s at=%s" % (best[2], name, " ".join("%s=%s" % kv for kv in best[3]), best[1])
 
 
 TIE = "tie_low"
+
+# half-perimeter of a net, in um, above which its driver is listed: a weak
+# output (x1 gates, BUFx2, INVx1) broke the slew limit of 320 ps over some
+# 120 um of wire at the slow corner, a strong one (BUFx4, INVx2) over 220 um
+WEAK_SPAN = 110.0
+STRONG_SPAN = 180.0
+
+
+def report_spans(patch, pos):
+    """List the new nets whose spread exceeds what their driver can drive."""
+    places = {}
+    drivers = {}
+    loads = {}
+    text = "\n".join(line for line in patch.lines if line is not None).split("\n")
+    for line in text:
+        if not line or not line.startswith("cell "):
+            continue
+        fields = line.split()
+        name = fields[2]
+        spare = next((field[3:] for field in fields if field.startswith("at=")), None)
+        pins = dict(field.split("=", 1) for field in fields[3:] if not field.startswith("at="))
+        if spare:
+            places[name] = pos[spare][1:]
+            drivers[pins["Y"]] = (name, pos[spare][0])
+        for pin, net in pins.items():
+            if pin != "Y":
+                loads.setdefault(net, []).append(name)
+    for line in text:
+        if line and line.startswith("move "):
+            _, inst, pin, old, new = line.split()
+            if inst in pos:
+                places[inst] = pos[inst][1:]
+                loads.setdefault(new, []).append(inst)
+        elif line and line.startswith("flop "):
+            _, spare, register, data = line.split()
+            places[register] = pos[spare][1:]
+            loads.setdefault(data[2:], []).append(register)
+    listed = 0
+    for net, (name, master) in sorted(drivers.items()):
+        points = [places[name]] + [places[load] for load in loads.get(net, []) if load in places]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        span = max(xs) - min(xs) + max(ys) - min(ys)
+        limit = STRONG_SPAN if master.startswith(STRONG) else WEAK_SPAN
+        if span > limit:
+            print("span: %s drives %s over %.0f um (%s, at most %.0f)" % (name, net, span, master.split("_ASAP7")[0], limit))
+            listed += 1
+    print("span: %d new nets beyond their driver's reach" % listed)
 
 
 def main():
@@ -160,7 +330,7 @@ def main():
     pos = {name.replace("\\", ""): (master, x / units, y / units) for name, master, x, y in components}
     spares = {name: item for name, item in pos.items()
               if name.startswith("spare_") and not name.endswith("tielo") and name not in CROWDED
-              and not (name.startswith("spare_15_") and "flop" not in name)}
+              and name not in ROUTE_AVOID}
     if args.avoid:
         with open(args.avoid) as stream:
             for name in stream.read().split():
@@ -227,9 +397,12 @@ def main():
 
     cell("nor2", "eco_open_4", [("A", n[4]), ("B", s[4]), ("Y", "open_4")], B)
     cell("nor2", "eco_open_5", [("A", n[5]), ("B", s[5]), ("Y", "open_5")], B)
-    cell("ao22", "eco_search_45", [("A1", n[5]), ("A2", s[4]), ("B1", s[5]), ("B2", s[5]), ("Y", "search_45")], B)
+    # select bit 4's net comes from an INVx1 that the base loads already; the two
+    # readers that may stand furthest off take it through a buffer of their own
+    cell("buffer", "eco_select_4_copy", [("A", s[4]), ("Y", "select_4_copy")], (264, 150), "prefer")
+    cell("ao22", "eco_search_45", [("A1", n[5]), ("A2", "select_4_copy"), ("B1", s[5]), ("B2", s[5]), ("Y", "search_45")], B)
     cell("nor2", "eco_pass_45", [("A", "open_4"), ("B", "open_5"), ("Y", "pass_45")], B)
-    cell("nor2", "eco_none_45", [("A", s[4]), ("B", s[5]), ("Y", "none_45")], B)
+    cell("nor2", "eco_none_45", [("A", "select_4_copy"), ("B", s[5]), ("Y", "none_45")], B)
     cell("ao22", "eco_search_6", [("A1", "none_below_4_far"), ("A2", "search_45"), ("B1", "search_4_far"), ("B2", "pass_45"), ("Y", "search_6")], (285, 148))
     cell("oa22", "eco_none_below_6", [("A1", "none_below_4_far"), ("A2", T), ("B1", "none_45"), ("B2", T), ("Y", "none_below_6")], (285, 148))
     cell("buffer", "eco_search_6_drive", [("A", "search_6"), ("Y", "search_6_far")], (295, 148), "strong")
@@ -257,7 +430,9 @@ def main():
     # open_5 reaches the hold term of bit 5 through a buffer of its own, since
     # that OA22 may stand some 60 um off and a NOR2x1 broke the slew limit there
     cell("buffer", "eco_open_5_drive", [("A", "open_5"), ("Y", "open_5_far")], (270, 148), "prefer")
+    patch.priority = -1
     cell("oa22", "eco_keep_5", [("A1", "mask_n_4"), ("A2", "net3482"), ("B1", "open_5_far"), ("B2", T), ("Y", "keep_5")], B)
+    patch.priority = 0
     cell("ao22", "eco_next_5", [("A1", "none_below_4_far"), ("A2", "enter_5"), ("B1", "search_4_far"), ("B2", "keep_5"), ("Y", "next_5")], B)
     cell("nor2", "eco_open_1", [("A", "mask_n_1"), ("B", s[1]), ("Y", "open_1")], A)
     cell("nand2", "eco_next_n_1", [("A", s[0]), ("B", "open_1"), ("Y", "next_n_1")], A)
@@ -277,7 +452,7 @@ def main():
     cell("buffer", "eco_clear_below_4_drive", [("A", "clear_below_4"), ("Y", "clear_below_4_far")], (212, 148), "strong")
     cell("buffer", "eco_clear_below_4_repeat", [("A", "clear_below_4_far"), ("Y", "clear_below_4_east")], (305, 148), "strong")
     cell("and2", "eco_clear_45", [("A", n[4]), ("B", "mask_n_5"), ("Y", "clear_45")], (266, 148))
-    cell("buffer", "eco_clear_45_drive", [("A", "clear_45"), ("Y", "clear_45_far")], (270, 148))
+    cell("buffer", "eco_clear_45_drive", [("A", "clear_45"), ("Y", "clear_45_far")], (300, 148), "prefer")
     cell("and2", "eco_clear_456", [("A", "clear_45_far"), ("B", n[6]), ("Y", "clear_456")], (342, 148))
     cell("and2", "eco_clear_below_6", [("A", "clear_below_4_east"), ("B", "clear_45_far"), ("Y", "clear_below_6")], (345, 148))
     cell("and2", "eco_clear_below_7", [("A", "clear_below_4_east"), ("B", "clear_456"), ("Y", "clear_below_7")], (350, 148))
@@ -294,7 +469,9 @@ def main():
     cell("nor2", "eco_first_2", [("A", "mask_below_2"), ("B", "mask_n_2"), ("Y", "first_2")], (167, 152))
     cell("inverter", "eco_mask_3", [("A", "mask_n_3"), ("Y", "mask_3")], (194, 148))
     cell("nand2", "eco_open_above_2", [("A", "mask_n_2"), ("B", "mask_3"), ("Y", "open_above_2")], (185, 148))
-    cell("nor2", "eco_first_3", [("A", "mask_below_2_far"), ("B", "open_above_2"), ("Y", "first_3")], (169, 143))
+    # first_3 may stand some 60 um off the NAND2 that it reads: a buffer between
+    cell("buffer", "eco_open_above_2_drive", [("A", "open_above_2"), ("Y", "open_above_2_far")], (160, 148), "prefer")
+    cell("nor2", "eco_first_3", [("A", "mask_below_2_far"), ("B", "open_above_2_far"), ("Y", "first_3")], (169, 143))
     # first_3 may stand some 60 um off its request gate: a buffer drives it there
     cell("buffer", "eco_first_3_drive", [("A", "first_3"), ("Y", "first_3_far")], "eco_first_3", "prefer")
     say()
@@ -365,22 +542,15 @@ def main():
     say("# test). A repeater is the nearest free buffer or inverter, the last of each")
     say("# run chosen so that the run inverts an even number of times. The copies,")
     say("# which the scan reads, take their spares early; the repeaters take theirs last.")
-    west_loads = 60.0
+    west_loads = (60.0, 148.0)
     for k in range(8):
         gx, gy = group_xy(flop_group[k])
         out = "mask_n_%d" % k
         patch.priority = -1
         cell("buffer", "eco_mask_copy_%d" % k, [("A", n[k]), ("Y", out)], (gx, gy), "prefer")
         patch.priority = 2
-        span = gx - west_loads
-        count = max(1, math.ceil(span / SEGMENT))
-        for step in range(1, count + 1):
-            x = gx - span * step / count
-            last = step == count
-            net = mw[k] if last else "mask_copy_%d_%d" % (k, step)
-            cell("repeater", "eco_mask_copy_repeat_%d_%d" % (k, step), [("A", out), ("Y", net)], (x, 148.0),
-                 ("last" if last else "any", k, "prefer"))
-            out = net
+        patch.chain("eco_mask_copy_repeat_%d" % k, "eco_mask_copy_%d" % k, out, west_loads, mw[k], first=1.0)
+        patch.priority = 2
 
     say()
     say("# mask write and read decode")
@@ -406,7 +576,7 @@ def main():
     say("# write data bit runs to its flop through a buffer and a repeater each %d um" % WRITE_SEGMENT)
     say("# or less of wire beyond the first. The next-value gates take the AOI22 spares")
     say("# beside the flops before any other cell.")
-    stages = [60.0, 150.0, 240.0, 330.0]
+    stages = [40.0, 110.0, 180.0, 250.0, 320.0]
     taps = {}
     for signal in ("mask_write", "mask_keep"):
         net = signal
@@ -424,16 +594,10 @@ def main():
     for k in range(8):
         w = wd_loc[wd_n[k]]
         gx, gy = group_xy(flop_group[k])
-        data = "write_data_far_n_%d" % k
-        cell("buffer", "eco_write_data_drive_%d" % k, [("A", wd_n[k]), ("Y", data)], w, "prefer")
-        span = gx - w[0]
-        count = math.ceil(span / WRITE_SEGMENT)
-        for step in range(1, count):
-            last = step == count - 1
-            net = "write_data_east_n_%d" % k if last else "write_data_n_%d_%d" % (k, step)
-            cell("repeater", "eco_write_data_repeat_%d_%d" % (k, step), [("A", data), ("Y", net)],
-                 (w[0] + span * step / count, 148.0), ("last" if last else "any", "data_%d" % k, "repeat"))
-            data = net
+        cell("buffer", "eco_write_data_drive_%d" % k, [("A", wd_n[k]), ("Y", "write_data_far_n_%d" % k)], w, "prefer")
+        patch.chain("eco_write_data_repeat_%d" % k, "eco_write_data_drive_%d" % k, "write_data_far_n_%d" % k,
+                    (gx, gy), "write_data_east_n_%d" % k)
+        data = "write_data_east_n_%d" % k
         write = [net for x, net in taps["mask_write"] if x <= gx][-1]
         keep = [net for x, net in taps["mask_keep"] if x <= gx][-1]
         patch.priority = -4
@@ -478,6 +642,8 @@ def main():
         own[n[k]] = ("eco_mask_copy_%d" % k, "eco_mask_next_%d" % k)
     for index, spec in enumerate(patch.specs):
         priority, line, kind, name, pins, target, drive = spec
+        if kind == "chain":
+            continue
         pins = [(pin, "mask_n_%d" % n.index(net) if net in own and name not in own[net] else net) for pin, net in pins]
         patch.specs[index] = (priority, line, kind, name, pins, target, drive)
 
@@ -485,15 +651,17 @@ def main():
         if name not in pos:
             sys.exit("%s is not in %s: the patch's nets and instances are those of another netlist" % (name, args.layout))
     patch.resolve()
+    report_spans(patch, pos)
     with open(args.output, "w") as out:
         out.write("\n".join(patch.lines) + "\n")
     kinds = {}
-    for line in patch.lines:
+    lines = "\n".join(patch.lines).split("\n")
+    for line in lines:
         if line.startswith("cell"):
             kinds[line.split()[1]] = kinds.get(line.split()[1], 0) + 1
     print("top patch: %d cells, %d pinned to spares, %d moved pins, %d flops; %s" % (
-        sum(kinds.values()), sum(1 for line in patch.lines if " at=" in line),
-        sum(1 for line in patch.lines if line.startswith("move ")), len(flops),
+        sum(kinds.values()), sum(1 for line in lines if " at=" in line),
+        sum(1 for line in lines if line.startswith("move ")), len(flops),
         ", ".join("%s %d" % item for item in sorted(kinds.items()))))
 
 
