@@ -133,6 +133,20 @@ bet_top_eco,setup_slack_ns,0.03157
 bet_top_eco,synth_cells,30307
 bet_top_eco,timed_endpoints,40168
 bet_top_eco,wire_length_um,455938
+bet_top_meco,bench_partition_burst_rate,1.022
+bet_top_meco,cell_area_um2,6573.54
+bet_top_meco,core_area_um2,116386
+bet_top_meco,die_area_um2,116596
+bet_top_meco,excepted_endpoints,6314
+bet_top_meco,exceptions,15
+bet_top_meco,hold_slack_ns,0.005117
+bet_top_meco,max_delays_ns,11.06
+bet_top_meco,period_ns,1.25
+bet_top_meco,power_mw,483.239
+bet_top_meco,setup_slack_ns,0.044819
+bet_top_meco,synth_cells,30414
+bet_top_meco,timed_endpoints,40243
+bet_top_meco,wire_length_um,469227
 bet_top_spare,bench_partition_burst_rate,1.022
 bet_top_spare,cell_area_um2,6573.54
 bet_top_spare,core_area_um2,116386
