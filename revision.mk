@@ -27,7 +27,9 @@ revision-beats: $(REVISION)/applied
 	cat $(REVISION)/changed_beats.txt
 
 # the revised RTL synthesized as release 1.0's was, for the metal-only levels'
-# equivalence; the top takes the same partition views as release 1.0's
+# equivalence; the top takes the same partition views as release 1.0's, as
+# they stand (-o): with the revised RTL_DIR, make would otherwise build the
+# released partition again from the revised RTL to bring them up to date
 REVISED_PART := build/$(PART)_revised
 REVISED_TOP := build/bet_top_revised
 REVISED_TOP_RTL := $(addprefix $(REVISION)/,$(BET_TOP_RTL))
@@ -35,5 +37,5 @@ REVISED_TOP_RTL := $(addprefix $(REVISION)/,$(BET_TOP_RTL))
 
 revised-synth: $(REVISION)/applied
 	$(MAKE) synth PART_BUILD=$(REVISED_PART) RTL_DIR=$(REVISION)/rtl
-	$(MAKE) bet_top-synth DERIVATIVE=revised BET_TOP_BUILD=$(REVISED_TOP) RTL_DIR=$(REVISION)/rtl \
+	$(MAKE) -o $(BET_PART_VIEWS)/bet_part.slow.lib bet_top-synth DERIVATIVE=revised BET_TOP_BUILD=$(REVISED_TOP) RTL_DIR=$(REVISION)/rtl \
 	  BET_TOP_RTL="$(REVISED_TOP_RTL)" BET_PART_VIEWS=$(BET_PART_VIEWS)

@@ -518,17 +518,17 @@ revision").
    * - M1
      - M1 could not be held while the base routes signal wires on M1.
      - high
-     - Fixed in the partition, open at the top. The spare base routes
-       every signal net again from M2 with placement kept, and sign-off
-       reads no M1 wire at either spare level. Sign-off's frozen check
-       counts a V1 via onto an M1 pin as an M1 change, so the partition's
-       spare outputs now get a via in the base and the metal-only route
-       lands each touched pin on its base via: the frozen check with M1
-       held passes at ``bet_part_meco``. The top does not yet take these
-       steps (201 such changes).
+     - Fixed. The spare base routes every signal net again from M2 with
+       placement kept, and sign-off reads no M1 wire at either spare level.
+       Sign-off's frozen check counts a V1 via onto an M1 pin as an M1
+       change, so the spare outputs get a via in the base (one top output
+       with no clear point is left without one and out of use) and the
+       metal-only route lands each touched pin on its base via, the lone
+       drivers' vias included: the frozen check with M1 held passes at
+       both metal-only levels.
      - Sign-off's ``wire_length_M1_um`` of 0.0 at both spare levels; the
-       frozen check of both metal-only levels with M1 held (fails); the
-       layer-by-layer mask comparison.
+       frozen check of both metal-only levels with M1 held (0 changes);
+       the layer-by-layer mask comparison (V1 equal at both levels).
    * - M2
      - A staggered map on the released tops loses a rail's rows over the
        bank strips.
@@ -548,9 +548,12 @@ revision").
        found by proof at each lane's 16 converted peak bits and the stale
        and pending-zero terms; 48 spare cells, no new load on the epoch
        compare (+26.4 ps), no base cell moved or resized. Sign-off setup
-       +24.2 ps against +26.7 ps in the spare base. The top's patch misses
-       setup (committed form -278.5 ps, best later form -6.0 ps) and is
-       open.
+       +24.2 ps against +26.7 ps in the spare base. The top's patch,
+       written by its generator from the spare top's placement, took
+       eleven built forms: the spine's spare drivers between the register
+       block and the dump sequence are few, so the mask register's write
+       and read-back runs take repeaters placed by reach, XOR2, XNOR2 and
+       OA22 spares among them. Sign-off setup +44.8 ps at the top.
      - Slack of the changed paths before mapping and after routing; the
        patch's cell count; the netlist proof against the revised RTL.
    * - M4
@@ -566,5 +569,5 @@ revision").
      - low
      - Fixed. The eight spare flops that the patch takes are renamed to
        the revised synthesis's register names (``u_regs.dump_mask[0..7]``).
-     - Sign-off's equiv and rtl checks of ``bet_top_meco`` (pass, with the
-       top's timing open); the project's miter with 9,553 registers paired.
+     - Sign-off's equiv and rtl checks of ``bet_top_meco`` (pass); the
+       project's miter with 9,553 registers paired.

@@ -288,6 +288,13 @@ The metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's revision (the interface specification, section "Revision in
-release 1.3") is built on the spare base in metal and via layers only. Its
-set is not delivered yet: the metal-only top does not meet timing. Firmware
-tells the revision by reading 0x01C, which reads 0 on releases 1.0 to 1.2.
+release 1.3") is built on the spare base in metal and via layers only. The
+metal-only set, ``build/handoff/meco``, drops into the place of the spare
+set: die, partition places, pins, their order, bump map, constraints, port
+timing and scan chains are the same, and only metal and via masks above M1
+change. Each level's ``changed_masks.txt`` lists them: M2 to M6 and V2 to V5
+in the partition, M2 to M7 and V2 to V6 at the top. The eight spare flops
+that hold ``DUMP_MASK`` keep their places in the top's scan chains under the
+registers' names ``u_regs.dump_mask[0..7]``. Firmware tells the revision by
+reading 0x01C, which reads 0 on releases 1.0 to 1.2 and 0xFF after reset on
+release 1.3.

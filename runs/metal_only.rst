@@ -323,5 +323,192 @@ routes: the router finds no access point for a group-15 spare buffer's
 output (DRT-0073), the group that the later forms of the patch avoid. The
 build of the top was left failed.
 
-Not run: whole sign-off of the top, DRC and LVS of the metal-only top, the
-hand-off read-back, and the top's own checks.
+At that commit, not run: whole sign-off of the top, DRC and LVS of the
+metal-only top, the hand-off read-back, and the top's own checks (all run
+on the closing form below).
+
+The top's patch from its generator
+----------------------------------
+
+The top's gate file is written by ``scripts/top_patch_gates.py`` from the
+spare top's placement (its DEF) and committed as ``eco/bet_top.gates``;
+``make top-gates`` writes it again and fails if the committed file differs.
+Every form below was proven equal to the revised RTL by the project's miter
+on the spare top's netlist patched with ``scripts/patch_netlist.py`` before
+it was built (9,553 registers paired, about 40 s each), and built with
+``make meco-top`` at six threads (about 7 minutes). The spare top is that
+of commit f30341d (run record "Spare base").
+
+The top's metal-only route now takes the partition's steps: every touched
+pin keeps its base V1 via, V1 is blocked elsewhere at the pin, and the
+route must end with every base via in place. Four faults of the top's route
+were found and mended, in this order:
+
+- The router's global route passes over a net that already has wiring, so
+  with the base vias laid into the changed nets first, only 39 of some 270
+  nets were routed globally and the detailed route ran the rest into one
+  another: 1,835 markers, most at one point near x 285 um. The global route
+  now comes before the vias are laid.
+- A base net whose loads all moved to the patch keeps only its driver; the
+  router routes no net of one pin and dropped the driver's via (11 to 12
+  nets). Each such via is now drawn with an M2 patch of the minimum area
+  before the route, as the spare base draws each spare output's, and again
+  after it where the router dropped it; the router's check reads the patch,
+  and one at a marker goes to the other side.
+- The flow puts a spare buffer on any base net that four new cells read.
+  With the mask flops' outputs read by up to five cells, it buffered all
+  eight on the nearest free buffer, up to 390 um away (-1,307 ps). Every
+  reader but the copy buffer and the next-value gate now takes the copy.
+- Held as special nets, the clock trunk's wires on M6 and M7 keep only the
+  layer's own spacing, and patch wires on the next track along the spine
+  slowed each trunk stage by about 3 ps: flat insertion 600.1 ps at the slow
+  corner, against 583.7 ps on the spare base and the 595 ps limit. Kept to
+  M2 to M5 the patch met insertion (586.6 ps) but missed setup by 152 ps in
+  the flow. The route now finds the changed nets with a piece on the track
+  next to a clock wire on M6 or M7, blocks those pieces of track and routes
+  those nets again, twice (about 80 nets, then about 40).
+
+The forms of the patch, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form (commit)
+     - Architecture
+     - Flow setup
+     - Sign-off
+     - Cause of the miss
+   * - sixth (f30341d)
+     - mask flops at the select clusters, next value formed in the west
+     - -174.3 ps
+     - not run
+     - the hold loop of bit 7 crossed the spine twice through INVx1 repeaters
+   * - seventh (13e53c5)
+     - next value formed beside each flop, write enable and hold term run
+       along the spine
+     - +23.0 ps
+     - whole: FAIL, electrical only; setup +46.6 ps, hold +5.2 ps; 15 pins
+       over the slew limit, worst 505 ps; flat insertion 600.1 ps
+     - repeaters too weak for their runs; trunk coupling
+   * - eighth (5f352cb)
+     - as seventh; clock tracks kept clear
+     - +23.6 ps
+     - electrical FAIL, 22 pins, worst 616 ps; slack pass; flat pass
+       (insertion 587.7 ps)
+     - the spine's drivers between x 113 and 297 um used up, so runs took
+       distant repeaters
+   * - ninth (not committed)
+     - mask register in the west beside the register block, only the mask
+       bits run east
+     - -205.5 ps; -171.9 ps with runs by reach
+     - not run
+     - the mask bits' run into the one-cycle dump loop
+   * - tenth to seventeenth (not committed)
+     - as eighth, runs placed by reach with XOR2, XNOR2 and OA22 spares as
+       repeaters
+     - +5.4 to +23.9 ps
+     - ``--only slack,electrical``: slack pass (+26.6 to +48.2 ps); 7, 1, 3,
+       2 and 2 pins over the slew limit, worst 485 to 324 ps
+     - INVx1 and INVx2 repeaters over 81 and 124 um, an OA22 repeater's two
+       input pins, and spares that the route rejected, which the flow mapped
+       again elsewhere
+   * - closing (1864217)
+     - as eighth; a repeater's reach 130 um (BUFx4), 95 um (INVx2), 80 um
+       (BUFx2, XOR2, XNOR2, OA22, the last at 0.85 of it) and 50 um (INVx1),
+       1.3 times that only where no driver is nearer; group 15's gates only
+       as repeaters; the spares that the route always rejected left out; a
+       scoring sign fixed that had preferred weak drivers
+     - +22.4 ps
+     - ``--only slack,electrical``: PASS, +44.8 / +5.1 ps; flat PASS at
+       every corner, insertion 586.6 ps
+     -
+
+One more variant of the eighth form, with mask flops 0 to 3 in the west
+groups, read -38.1 ps in the flow on the select scan itself and was not
+signed off.
+
+The closing form has 187 spare cells (ao22 20, aoi22 16, buffer 50,
+inverter 17, nand2 16, nor2 19, oa22 15, oai22 13, xnor2 9, xor2 12) and 8
+spare flops, 36 moved pins; the route's first mapping left one marker at
+``spare_12_buffer_2`` and the second routed clean. The generator lists
+every new net whose spread exceeds what its driver can drive; it lists none
+of the kinds that broke the slew limit.
+
+Whole sign-off of the top, its checks and the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run of ``bet_top_meco`` with ``--record`` on the layouts of commit
+1864217 (metal-only partition of b1b9dea) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bet_top_meco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   setup +44.8 ps, hold +5.1 ps, IR 1.239 / 1.645%, 483.2 mW
+   frozen: base layers, pins, pin order, outline and layer M1, 0 changes
+   routing: 0 of 45,321 signal nets open, 0 shorts, 0 rule violations; drc deck 258 rules, 0 markers
+   equiv and rtl: 9,571 registers' next states proved equal; mutants 29 of 30 (control 16 of 20);
+   coverage lines 100%, branches 99.7% (bet_regs.sv line 156 of the revised copy)
+
+The metal-only checks passed on the same layouts: ``make top-gates`` (the
+committed gate file equals a fresh one), ``meco-part-checks``,
+``meco-top-checks`` (no banned cell; die, rows, macros and pins as the
+spare top; SLVT 0.0%; channels 6.48 um; drop sums 1.526% VDD and 2.042%
+VSS), ``meco-nets`` (45,025 of 45,025 unchanged nets keep their wiring, M1
+holds no signal wire), ``meco-masks`` (M2 to M7 and V2 to V6 differ at the
+top, M2 to M6 and V2 to V5 in the partition), ``meco-prove`` (9,553
+registers paired at the top, 18 unused spare flops held constant),
+``meco-scan`` (19 chains, 0 bits wrong) and ``reset-x-meco``. Flat timing
+at 1,250 ps (``meco-flat``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+     - Insertion
+     - Skew
+   * - slow
+     - +20.8 ps
+     - +25.4 ps
+     - 586.6 ps
+     - 38.1 ps
+   * - typical
+     - +236.0 ps
+     - +13.4 ps
+     - 446.5 ps
+     - 25.3 ps
+   * - fast
+     - +314.4 ps
+     - +4.9 ps
+     - 371.7 ps
+     - 28.2 ps
+   * - shift, slow
+     - +71.6 ps
+     - +25.4 ps
+     - 586.6 ps
+     - 38.1 ps
+
+The hand-off's metal-only set (``build/handoff/meco``: GDS, netlists, the
+flat runs' SPEF, SDC by mode, both levels' LEF and Liberty per corner, one
+corner a session, and each level's changed-mask list) and the spare set of
+the rebuilt top were written with the commands of ``make handoff`` and read
+back with the partition's own worst slack from its sign-off report beside
+the abstract's; the whole ``make handoff`` was not run. Both sets passed
+at every corner, the metal-only set within 3.4 ps:
+
+.. code-block:: text
+
+   meco slow:    setup 24.2 ps with the abstract, 20.8 ps flat, +3.4 ps apart; hold 25.3 / 25.4 ps
+   meco typical: setup 238.0 ps with the abstract, 236.0 ps flat, +2.0 ps apart; hold 13.4 / 13.4 ps
+   meco fast:    setup 317.0 ps with the abstract, 314.4 ps flat, +2.6 ps apart; hold 5.1 / 4.9 ps
+   spare:        at most 2.3 ps apart (run record "Spare base")
+
+A dry run of ``make layouts`` showed that the revised synthesis, run by a
+sub-make with the revised RTL folder, would have built the released
+partition again from the revised RTL to bring its views up to date (its
+synthesis is older than the revised copy). The revised top's synthesis now
+takes the released views as they stand (``make -o``); a dry run then lists
+only the two revised syntheses, which gave byte-identical netlists, and the
+released partition's DEF is unchanged. Whether CI runs before this change
+rebuilt the placed partition in the same way was not checked.

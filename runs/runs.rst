@@ -526,6 +526,138 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Continuous integration in parts
+   * - 43
+     - f30341d
+     - top spare, held spare vias
+     - route from M2 and fill
+     - +25.3
+     - 0
+     - +31.0
+     - 
+     - 0
+     - 1 output left without a via
+     - 
+     - Spare base
+   * - 44
+     - f30341d
+     - top spare
+     - sign-off, whole, on the partition of b1b9dea
+     - +52.0
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 520 spares
+     - 
+     - Spare base
+   * - 45
+     - f30341d
+     - top metal-only, sixth form
+     - held route
+     - 
+     - 
+     - 
+     - 
+     - 1,835
+     - changed nets without a global route
+     - 
+     - Metal-only revision
+   * - 46
+     - f30341d
+     - top metal-only, sixth form
+     - route with the global route first, lone drivers' vias drawn again
+     - -174.3
+     - 
+     - +31.2
+     - 
+     - 0
+     - the mask's hold loop crossed the spine twice
+     - 
+     - Metal-only revision
+   * - 47
+     - 13e53c5
+     - top metal-only, seventh form
+     - sign-off, whole
+     - +46.6
+     - 
+     - +5.2
+     - 
+     - 0
+     - 15 pins over the slew limit; flat insertion 600.1 ps
+     - 
+     - Metal-only revision
+   * - 48
+     - 5f352cb
+     - top metal-only, eighth form
+     - sign-off, whole, stopped after slack and electrical; flat
+     - met
+     - 
+     - met
+     - 
+     - 0
+     - 22 pins over the slew limit; flat insertion 587.7 ps
+     - 
+     - Metal-only revision
+   * - 49
+     - not committed
+     - top metal-only, ninth form
+     - flow timing after route
+     - -205.5
+     - 
+     - +32.0
+     - 
+     - 0
+     - mask register in the west
+     - 
+     - Metal-only revision
+   * - 50
+     - not committed
+     - top metal-only, tenth to seventeenth forms
+     - sign-off, slack and electrical
+     - +26.6 to +48.2
+     - 
+     - +5.0 to +5.5
+     - 
+     - 0
+     - 7 to 1 pins over the slew limit
+     - 
+     - Metal-only revision
+   * - 51
+     - 1864217
+     - top metal-only, closing form
+     - sign-off, slack and electrical; flat
+     - +44.8
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 187 spares and 8 flops used; flat insertion 586.6 ps
+     - 
+     - Metal-only revision
+   * - 52
+     - 1864217
+     - top metal-only, closing form
+     - sign-off, whole
+     - +44.8
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 187 spares and 8 flops used; frozen M1 0 changes
+     - 
+     - Metal-only revision
+   * - 53
+     - 45bd739
+     - spare and metal-only sets
+     - hand-off written and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - within 3.4 ps of flat
+     - 
+     - Metal-only revision
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -276,5 +276,18 @@ figure:
    readback: hold 4.9 ps with the abstract, 4.7 ps flat, +0.2 ps apart (margin 15)
    readback: PASS at the fast corner
 
-The released sets' read-back keeps the abstract alone, as released; whole
-``make handoff`` was not run in this session.
+The released sets' read-back keeps the abstract alone, as released.
+
+The spare set of the rebuilt top (f30341d) was written and read back again
+with the same commands (whole ``make handoff`` was not run):
+
+.. code-block:: text
+
+   readback: setup 26.7 ps with the abstract, 26.6 ps flat, +0.1 ps apart (margin 15)
+   readback: hold 25.3 ps with the abstract, 25.4 ps flat, -0.1 ps apart (margin 15)
+   readback: PASS at the slow corner
+   readback: setup 239.5 ps with the abstract, 237.5 ps flat, +2.0 ps apart (margin 15)
+   readback: PASS at the typical corner
+   readback: setup 317.7 ps with the abstract, 315.4 ps flat, +2.3 ps apart (margin 15)
+   readback: hold 5.0 ps with the abstract, 5.0 ps flat, -0.0 ps apart (margin 15)
+   readback: PASS at the fast corner

@@ -145,33 +145,35 @@ every signal net routed again from M2, placement kept. The metal-only levels
 map the revision's gate-level patch onto those spares and route only the
 changed nets. Figures come from the runs named in the last column: the
 partitions' spare and metal-only layouts of commit b1b9dea, the spare top's
-layout of commit 9f7bbb4 (run record "Spare base"), the bump map (run record
-"Staggered bump map") and the metal-only top's builds described in the run
-record "Metal-only revision"; the release 1.0 ECO columns are the figures
-above.
+layout of commit f30341d (run record "Spare base"), the metal-only top's
+layout of commit 1864217 (run record "Metal-only revision") and the bump
+map (run record "Staggered bump map"); the release 1.0 ECO columns are the
+figures above.
 
 | Target | Limit | Partition spare | Top spare | Partition metal-only | Top metal-only | Partition ECO | Top ECO | Run |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks (on the partition of 9f7bbb4) | PASS, 29 checks | not run whole; frozen, slack, electrical fail | PASS | PASS | `signoff run`, whole, `--record`; `--only logic,timing,layout` |
-| Setup, SS / hold, FF | 1,250 ps period; 0 | +26.7 / +6.3 ps | +63.0 / +4.9 ps | +24.2 / +6.3 ps | -6.0 / +4.6 ps (fifth form, not committed); committed second form -278.5 ps | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
-| Flat setup, slow / hold, fast, both modes | 0 | | +25.4 / +4.7 ps; shift +113.5 / +4.7 ps | | not met | | +25.3 / +6.2 ps | flat timing script (`spare-flat`) |
-| Clock insertion, flat, slow / typical / fast | at most 595 ps | | 582.3 / 443.2 / 369.2 ps | | 595.4 ps slow | | 576.1 / 438.4 / 365.0 ps | flat timing script |
-| Clock skew, flat, slow / typical / fast | within 100 ps | | 36.7 / 24.5 / 28.0 ps | | | | 36.2 / 23.3 / 25.4 ps | flat timing script |
+| Sign-off | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks | PASS | PASS | `signoff run`, whole, `--record` |
+| Setup, SS / hold, FF | 1,250 ps period; 0 | +26.7 / +6.3 ps | +52.0 / +5.0 ps | +24.2 / +6.3 ps | +44.8 / +5.1 ps | +25.7 / +6.2 ps | +31.6 / +6.9 ps | sign-off slack |
+| Flat setup, slow / hold, fast, both modes | 0 | | +26.6 / +5.0 ps; shift +109.6 / +5.0 ps | | +20.8 / +4.9 ps; shift +71.6 / +4.9 ps | | +25.3 / +6.2 ps | flat timing script (`spare-flat`, `meco-flat`) |
+| Clock insertion, flat, slow / typical / fast | at most 595 ps | | 583.7 / 444.4 / 370.3 ps | | 586.6 / 446.5 / 371.7 ps | | 576.1 / 438.4 / 365.0 ps | flat timing script |
+| Clock skew, flat, slow / typical / fast | within 100 ps | | 36.6 / 24.8 / 28.2 ps | | 38.1 / 25.3 / 28.2 ps | | 36.2 / 23.3 / 25.4 ps | flat timing script |
 | M1 wire | none (routed from M2) | 0 um | 0 um | 0 um | 0 um | | | sign-off `wire_length_M1_um` |
-| Spares | generic groups, 2% to 3% of the partition | 59 groups, 826 spares, 2.90% | 38 groups, 520 spares | 48 used | 101 and 8 flops used | | | spare report |
+| Spares | generic groups, 2% to 3% of the partition | 59 groups, 826 spares, 2.90% | 38 groups, 520 spares | 48 used | 187 and 8 flops used | | | spare report; patch map |
 | Cell to nearest group, mean / max | about 10.6 um on a 15 um grid | 4.7 / 11.3 um | 10.8 / 151.6 um | | | | | spare report |
 | Cells moved, removed, resized | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | | | sign-off frozen |
-| Masks that differ | metal and via layers only | | | M2 to M6, V2 to V5 | M2 to M7, V1 to V6 (second form) | | | layer-by-layer mask comparison |
-| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.286 / 0.397% (9f7bbb4); VSS 0.397% (b1b9dea) | 1.239 / 1.644%; sums 1.525 / 2.041% | | | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
+| Masks that differ | metal and via layers only | | | M2 to M6, V2 to V5 | M2 to M7, V2 to V6 | | | layer-by-layer mask comparison |
+| Static IR drop, VDD / VSS | 2.5% per rail, shared 0.7% and 1.8% | 0.286 / 0.397% (9f7bbb4); VSS 0.397% (b1b9dea) | 1.239 / 1.644%; sums 1.525 / 2.041% | VSS 0.397% | 1.239 / 1.645%; sums 1.526 / 2.042% | 0.287 / 0.396% | 1.244 / 1.639% | sign-off ir; IR split check |
 | Bump pads | no two centres closer than 24 um | | 24.38 um (staggered map) | | 24.38 um | | 16 um (released map) | pad-spacing check |
-| Power | 2 mW per SRAM | 58.98 mW | 482.96 mW | | | 58.8 mW | 481.5 mW | sign-off power |
-| Banned instances, SLVT share | none; at most 25% | 0, 0.1% | 0, 0% | 0, 0.1% | | 0, 0.1% | 0, 0% | banned-cell count, SLVT check |
-| Channels, top pins | at most 10 um; release 1.0's order | | 6.48 um; equal | | | | 6.48 um; equal | channel and pin order checks |
+| Power | 2 mW per SRAM | 58.98 mW | 483.00 mW | 59.01 mW | 483.24 mW | 58.8 mW | 481.5 mW | sign-off power |
+| Banned instances, SLVT share | none; at most 25% | 0, 0.1% | 0, 0% | 0, 0.1% | 0, 0% | 0, 0.1% | 0, 0% | banned-cell count, SLVT check |
+| Channels, top pins | at most 10 um; release 1.0's order | | 6.48 um; equal | | 6.48 um; equal | | 6.48 um; equal | channel and pin order checks |
 | Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
-| Hand-off read-back | within 15 ps of flat | | 2.7 ps at most | | | | | read-back of the spare set (run record "Spare base") |
+| Hand-off read-back | within 15 ps of flat | | 2.3 ps at most | | 3.4 ps at most | | | read-back of the spare and metal-only sets (run record "Metal-only revision") |
 | Revised bench, coverage, mutants | 85%, control 70%; 90% | | | pass; 100 / 100%; 90%, 95% | pass; 100 / 99.7%; 96.7%, 80% | | | sign-off bench, coverage, mutants on the revised copy |
 
 ![The spare groups (red) over the partition's cells](runs/bet_part_spare_map.png)
+
+![The metal-only top of commit 1864217: the patch's wires along the spine](runs/bet_top_meco.png)
 
 Each spare group holds an inverter and a buffer of two drives, NAND2, NOR2,
 AO22, OA22, AOI22, OAI22, XOR2, XNOR2 and two scan flops in the partition
@@ -187,17 +189,21 @@ again, and 1,622 beats changed.
 
 ## Status
 
-**Release 1.3, the metal-only revision, is not released.** The spare and
-metal-only figures come from the commits named in the section above
-(records in `runs/`). `bet_part_spare` and `bet_part_meco` give SIGNOFF
-PASS in whole runs recorded with `--record` on the layouts of commit
-b1b9dea, the metal-only partition with M1 held and nine changed masks (M2
-to M6, V2 to V5). `bet_top_spare` gave SIGNOFF PASS on the partition of
-commit 9f7bbb4 and must be built and signed off again on the current one.
-The metal-only top is open: its committed patch misses setup by 278.5 ps
-and no longer routes on the current spare base, and a later form built
-outside the project's files reads -6.0 ps. No release run has been made of
-the twelve levels.
+**Release 1.3, the metal-only revision, is not released yet: all four new
+levels give SIGNOFF PASS, and the release run of all twelve levels is still
+to be made.** The spare and metal-only figures come from the commits named
+in the section above (records in `runs/`), each level signed off in a whole
+run recorded with `--record`: `bet_part_spare` and `bet_part_meco` on the
+layouts of commit b1b9dea, `bet_top_spare` on those of f30341d and
+`bet_top_meco` on those of 1864217. The metal-only levels hold M1 (sign-off's
+frozen check of layer M1 reads 0 changes) and differ from the spare base in
+nine masks in the partition (M2 to M6, V2 to V5) and eleven at the top (M2
+to M7, V2 to V6). The spare and metal-only checks (`make spare-checks`,
+`make meco-checks` by its parts) passed on those layouts. The top's patch
+is written by its generator from the spare top's placement; its closing
+form is the eleventh built (run record "Metal-only revision"). No release
+run of the twelve levels has been made: `make signoff` from a clean clone of
+a release commit, about four hours here, comes next.
 
 **Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
 figures above come from its layouts of commit c91d71a, and both compact
