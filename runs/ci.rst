@@ -51,6 +51,17 @@ Each trial ran ``.ci/run`` in a fresh clone with an empty environment
      - nothing else running, load 0.66 at the start
      - 31 of 31 parts passed, rc 0
      - 979 s
+   * - d326bf4, twelve levels
+     - started seconds after a stopped trial in an earlier clone at the same
+       path
+     - 30 of 31 parts passed, rc 2: ``ci-bench-bet_top`` found its
+       ``--out`` folder holding files that the stopped trial's sign-off had
+       written there
+     - 904 s
+   * - d326bf4, twelve levels
+     - nothing else running, load 0.34 at the start
+     - 31 of 31 parts passed, rc 0
+     - 1,026 s
 
 On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 856 s``) the parts took::
