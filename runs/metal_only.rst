@@ -504,6 +504,14 @@ at every corner, the metal-only set within 3.4 ps:
    meco fast:    setup 317.0 ps with the abstract, 314.4 ps flat, +2.6 ps apart; hold 5.1 / 4.9 ps
    spare:        at most 2.3 ps apart (run record "Spare base")
 
+The whole ``make handoff`` was then run on the build of commit d38c1da
+(session of 2026-12-27, run 54): it wrote all six sets (frozen, ECO, grade,
+compact, spare and metal-only, with their checksums) and read each back at
+every corner, 18 read-backs, all passing, in 657 s (exit 0). The spare and
+metal-only sets read back with the same figures as above; the largest gap of
+any set was the grade's slow hold, 28.3 ps with the abstract against 16.0 ps
+flat (+12.3 ps, margin 15), as in its own record.
+
 A dry run of ``make layouts`` showed that the revised synthesis, run by a
 sub-make with the revised RTL folder, would have built the released
 partition again from the revised RTL to bring its views up to date (its

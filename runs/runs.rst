@@ -658,6 +658,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - within 3.4 ps of flat
      - 
      - Metal-only revision
+   * - 54
+     - d38c1da
+     - all six hand-off sets
+     - whole ``make handoff``, written and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 read-backs pass, 657 s
+     - 
+     - Metal-only revision
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -279,7 +279,8 @@ figure:
 The released sets' read-back keeps the abstract alone, as released.
 
 The spare set of the rebuilt top (f30341d) was written and read back again
-with the same commands (whole ``make handoff`` was not run):
+with the same commands (the whole ``make handoff``, run later on commit
+d38c1da, gave the same figures; run record "Metal-only revision"):
 
 .. code-block:: text
 

@@ -248,8 +248,8 @@ Closed:
 - The spare base: both spare levels signed off at 1,250 ps on the updated
   kit with every 1.0 target held, no base cell moved, removed or resized,
   no M1 wire, 2.90% of the partition's cells in 59 spare groups, scan
-  shift through all 19 chains and the clock's insertion at 582.3 ps (run
-  record "Spare base").
+  shift through all 19 chains and the top's flat insertion at 583.7 ps
+  (run record "Spare base").
 - The staggered bump map of the new tops: no two pad centres closer than
   24 um, nine pads of each rail over each bank strip, none over the die's
   edge; the pad-spacing check fails on the released maps (run record
@@ -261,8 +261,17 @@ Closed:
 - The metal-only partition: cut found by proof, 48 spare cells, proven
   equal to the revised RTL, routed with every other net and every V1 via
   held; SIGNOFF PASS with M1 held (setup +24.2 ps), nine changed masks.
-- CI runs the early sign-off of all twelve levels and took 979 s on a clean
-  clone of f50f34e with an empty HOME and nothing else running (run record
+- The metal-only top: its patch written by a generator from the spare top's
+  placement, 187 spare cells and 8 spare flops, proven equal to the revised
+  RTL with 9,553 registers paired, routed with every other net held; SIGNOFF
+  PASS with M1 held (setup +44.8 ps, hold +5.1 ps), flat insertion 586.6 ps,
+  eleven changed masks (run record "Metal-only revision").
+- `make handoff` writes all six sets, the spare and metal-only ones with
+  their changed-mask lists, and reads each back within 15 ps of the flat
+  timing (whole run on commit d38c1da, 657 s; run record "Metal-only
+  revision").
+- CI runs the early sign-off of all twelve levels and took 1,026 s on a
+  clean clone of d326bf4 with an empty HOME and nothing else running (run record
   "Continuous integration in parts"); its part runner was seen failing on a
   failing check of the project.
 - The compact derivative: both levels signed off at 1,250 ps on the updated
@@ -298,23 +307,17 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- The metal-only top misses setup at the slow corner. The committed second
-  form of its patch read -278.5 ps with 29 pins over the slew limit, and on
-  the current spare base its route stops at a group-15 spare (DRT-0073).
-  Three later forms from a placement-aware generator that is not yet in the
-  project read -35.5, -38.3 and -6.0 ps (9 pins over the slew limit), with
-  the next-partition scan as the worst path (run record "Metal-only
-  revision").
-- The top's spare base and metal-only route do not yet give spare outputs
-  their vias or hold the touched pins' vias, so its frozen check with M1
-  held failed (201 items), and `bet_top_spare` must be built and signed off
-  again on the current partition.
 - The project's equivalence checker gives no verdict on the top, patched or
   not; the top's patch rests on the project's own miter and on sign-off's
   equiv and rtl checks.
-- The metal-only set is not in `make handoff`, and its read-back was not
-  run; the spare set's read-back was run by hand, not by a whole `make
-  handoff`.
+- One spare output of the top (`spare_11_xnor2_0/Y`) found no clear point
+  for its via and has none; the mapping and the patch generator leave it
+  out (run record "Spare base").
+- The spare top keeps 24 pairs of one net's V1 vias closer than 59 nm on one
+  track, after 3,821 were spread.
+- Before commit d326bf4 the revised top's synthesis could build the released
+  partition again from the revised RTL; whether earlier CI runs did so was
+  not checked.
 - The spare partition keeps 57 pairs of one net's V1 vias 54 nm apart on one
   M2 track, which a later change that splits such a net could not route.
 - The spare top's north strip, with the 903 report-port buffers, has no
@@ -396,7 +399,7 @@ thread count. `.ci/run` installs what the tests import and calls it.
 | `make kit-update` | the updated kit under `build/kit_update` |
 | `make eco` | the ECO of both levels on their frozen routed databases, under `build/bet_part_eco` and `build/bet_top_eco` |
 | `make own-checks`, `make eco-checks` | the project's own checks of the frozen and the ECO layouts |
-| `make signoff` | every level from a clean checkout to GDS, ECOs, grade and derivative included, the sign-off command on all eight configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make signoff` | every level from a clean checkout to GDS, ECOs, grade, derivative, spare and metal-only levels included, the sign-off command on all twelve configurations and all own checks; fails unless every level gives SIGNOFF PASS and every check passes |
 | `make grade-part`, `make grade-top` | the 900 MHz grade's levels under `build/bet_part_900` and `build/bet_top_900` |
 | `make grade-checks`, `make grade-paths` | the project's own checks of the grade's layouts, and its worst paths by group |
 | `make compact-part`, `make compact-top` | the compact derivative's levels under `build/bet_part_compact` and `build/bet_top_compact` |
@@ -405,7 +408,7 @@ thread count. `.ci/run` installs what the tests import and calls it.
 | `make spare`, `make spare-checks`, `make spare-maps` | the spare levels under `build/bet_part_spare` and `build/bet_top_spare`, their own checks and spare report, and the spare maps |
 | `make meco`, `make meco-checks`, `make meco-masks` | the metal-only levels under `build/bet_part_meco` and `build/bet_top_meco`, their own checks, and the list of masks that differ from the spare base |
 | `make spare-power-sources`, `make spare-pads`, `make spare-top-power` | the staggered map's feed points, its pad-spacing check, and its early grid analysis |
-| `make handoff`, `make handoff-check` | the frozen, ECO, grade and compact hand-off sets under `build/handoff`, and their read-back |
+| `make handoff`, `make handoff-check` | the frozen, ECO, grade, compact, spare and metal-only hand-off sets under `build/handoff`, and their read-back |
 | `make ci` | the continuous-integration run |
 
 Sign-off is the machine's `signoff` command, which the project needs and does
