@@ -218,8 +218,9 @@ bits 6 and 7. Shift mode also misses 3 ps from ``rst_n`` to
 ``u_regs.dump_mask[7]``.
 
 Three more forms of the top's patch were built from a placement-aware
-generator that is not yet part of the project, so their gate files are not
-committed. The lowest-set-bit term became a prefix, the mask's zero test
+generator that was not yet part of the project at that commit, so their
+gate files are not committed (its later form is ``scripts/top_patch_gates.py``,
+below). The lowest-set-bit term became a prefix, the mask's zero test
 was formed in the west from the read-back wires, the write enable was
 buffered into two branches, and the long wires took BUFx4 drivers and
 repeaters. Each was proven equal to the revised RTL by the own miter (the
@@ -300,9 +301,10 @@ spare route now takes about 6.5 minutes instead of 0.5.
 partition: base layers, pins, pin order, outline and layer M1 with 0
 changes, 149 nets rerouted, no open, short or rule violation. The held-net
 comparison passed (29,885 of 29,885 nets unchanged, M1 via count 116,129
-before and after). The top's spare base and metal-only route do not yet
-take the same steps, and the spare top was signed off on the partition
-before this change.
+before and after). At that commit the top's spare base and metal-only
+route did not yet take the same steps, and the spare top had been signed
+off on the partition before this change; both took them from commit f30341d
+on (below).
 
 A whole run of ``bet_part_meco`` with ``--record`` on the layouts of
 commit b1b9dea (spare partition signed off again first) then passed:
