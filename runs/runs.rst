@@ -670,6 +670,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 18 read-backs pass, 657 s
      - 
      - Metal-only revision
+   * - 55
+     - d38c1da
+     - all twelve levels
+     - make signoff, clean clone
+     - as rows 7, 8, 10, 11, 19, 20, 27, 28, 39, 44, 40, 52
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - Release 1.3 run
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -189,21 +189,29 @@ again, and 1,622 beats changed.
 
 ## Status
 
-**Release 1.3, the metal-only revision, is not released yet: all four new
-levels give SIGNOFF PASS, and the release run of all twelve levels is still
-to be made.** The spare and metal-only figures come from the commits named
-in the section above (records in `runs/`), each level signed off in a whole
-run recorded with `--record`: `bet_part_spare` and `bet_part_meco` on the
+**Release 1.3: the spare base and the metal-only revision, commit
+d38c1da.** The spare and metal-only figures come from the commits named in
+the section above (records in `runs/`), each level signed off in a whole run
+recorded with `--record`: `bet_part_spare` and `bet_part_meco` on the
 layouts of commit b1b9dea, `bet_top_spare` on those of f30341d and
 `bet_top_meco` on those of 1864217. The metal-only levels hold M1 (sign-off's
 frozen check of layer M1 reads 0 changes) and differ from the spare base in
 nine masks in the partition (M2 to M6, V2 to V5) and eleven at the top (M2
-to M7, V2 to V6). The spare and metal-only checks (`make spare-checks`,
-`make meco-checks` by its parts) passed on those layouts. The top's patch
-is written by its generator from the spare top's placement; its closing
-form is the eleventh built (run record "Metal-only revision"). No release
-run of the twelve levels has been made: `make signoff` from a clean clone of
-a release commit, about four hours here, comes next.
+to M7, V2 to V6). The top's patch is written by its generator from the spare
+top's placement; its closing form is the eleventh built (run record
+"Metal-only revision"). The release run, `make signoff` in a fresh clone of
+the release commit d38c1da beside the locked limits, rebuilt all twelve
+levels to GDS and gave SIGNOFF PASS for `bet_part` (29 checks), `bet_top`
+(30), `bet_part_eco` (30), `bet_top_eco` (31), `bet_part_900` (29),
+`bet_top_900` (31), `bet_part_compact` (29), `bet_top_compact` (30),
+`bet_part_spare` (30), `bet_top_spare` (31), `bet_part_meco` (30) and
+`bet_top_meco` (31), with every own check passing, spare and metal-only
+checks included, in 277 minutes on 15 cores (run record "Release 1.3 run").
+Its twelve DEFs are byte-identical to the recorded builds', and the eight
+released levels' DEFs and netlists to release 1.2's release run's. The run
+calls the sign-off command without its `--release` option; the figures that
+bind at a release pass in each run, and a run with that option was not made.
+Only documents and run records changed after the release commit.
 
 **Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
 figures above come from its layouts of commit c91d71a, and both compact
@@ -307,6 +315,10 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
+- `make signoff` runs the sign-off command without its `--release` option,
+  at every release so far; each run prints the figures that bind at a
+  release (mutants and coverage by each level's own bench alone) and they
+  pass, but no run with the option has been made.
 - The project's equivalence checker gives no verdict on the top, patched or
   not; the top's patch rests on the project's own miter and on sign-off's
   equiv and rtl checks.
