@@ -62,6 +62,10 @@ Each trial ran ``.ci/run`` in a fresh clone with an empty environment
      - nothing else running, load 0.34 at the start
      - 31 of 31 parts passed, rc 0
      - 1,026 s
+   * - 97c9f17, twelve levels (release 1.3 recorded)
+     - nothing else running, load 1.61 at the start
+     - 31 of 31 parts passed, rc 0
+     - 1,040 s
 
 On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 856 s``) the parts took::

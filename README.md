@@ -278,8 +278,8 @@ Closed:
   their changed-mask lists, and reads each back within 15 ps of the flat
   timing (whole run on commit d38c1da, 657 s; run record "Metal-only
   revision").
-- CI runs the early sign-off of all twelve levels and took 1,026 s on a
-  clean clone of d326bf4 with an empty HOME and nothing else running (run record
+- CI runs the early sign-off of all twelve levels and took 1,040 s on a
+  clean clone of 97c9f17 with an empty HOME and nothing else running (run record
   "Continuous integration in parts"); its part runner was seen failing on a
   failing check of the project.
 - The compact derivative: both levels signed off at 1,250 ps on the updated
