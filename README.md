@@ -327,6 +327,10 @@ Open and known weaknesses:
   out (run record "Spare base").
 - The spare top keeps 24 pairs of one net's V1 vias closer than 59 nm on one
   track, after 3,821 were spread.
+- The top's patch generator lists two new nets beyond their driver's
+  reach (`mask_keep_3` at 115 um from a BUFx2, `mask_n_4` at 195 um from a
+  BUFx4); both pass sign-off's slack and slew checks at `bet_top_meco`
+  (release 1.3 run).
 - Before commit d326bf4 the revised top's synthesis could build the released
   partition again from the revised RTL; whether earlier CI runs did so was
   not checked.
