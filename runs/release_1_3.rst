@@ -153,8 +153,25 @@ and read each back within 15 ps of the flat timing (run 54, run record
 
 ``make signoff`` calls the sign-off command without its ``--release``
 option. Each run prints the figures that bind at a release (mutants and
-coverage by each level's own bench alone) and they pass, the signoff
-pending list is empty and no fault is marked for releases only; a run with
-``--release`` was not made.
+coverage by each level's own bench alone) and they pass, the sign-off
+pending list is empty and no fault is marked for releases only.
+
+Runs with the release option
+----------------------------
+
+After the release run, the sign-off command was run with ``--release`` on
+the two metal-only levels of the release clone, one at a time, each with a
+folder of its own (``-j 14``). The other ten levels were not run with the
+option.
+
+.. code-block:: text
+
+   SIGNOFF PASS bet_part_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bet_top_meco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both runs had the same checks and items as the level's run in the release
+run, each passing. The partition's mutants, judged by its own bench alone,
+left four of 30 and three of 20 control ones (86.7% and 85%); the top's left
+one of 30 and four of 20 control ones.
 
 After the release commit only documents and run records changed.

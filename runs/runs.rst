@@ -682,6 +682,18 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Release 1.3 run
+   * - 56
+     - d38c1da
+     - partition and top metal-only
+     - sign-off, whole, ``--release``
+     - +24.2, +44.8
+     - 0
+     - +6.3, +5.1
+     - 
+     - 0
+     - 
+     - 
+     - Release 1.3 run
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -210,7 +210,8 @@ checks included, in 277 minutes on 15 cores (run record "Release 1.3 run").
 Its twelve DEFs are byte-identical to the recorded builds', and the eight
 released levels' DEFs and netlists to release 1.2's release run's. The run
 calls the sign-off command without its `--release` option; the figures that
-bind at a release pass in each run, and a run with that option was not made.
+bind at a release pass in each run, and the two metal-only levels, run again
+with that option afterwards, give SIGNOFF PASS.
 Only documents and run records changed after the release commit.
 
 **Release 1.2: the compact derivative, commit 50b89b1.** The derivative's
@@ -318,7 +319,9 @@ Open and known weaknesses:
 - `make signoff` runs the sign-off command without its `--release` option,
   at every release so far; each run prints the figures that bind at a
   release (mutants and coverage by each level's own bench alone) and they
-  pass, but no run with the option has been made.
+  pass. With the option, only `bet_part_meco` and `bet_top_meco` have been
+  run (SIGNOFF PASS, release clone of d38c1da, run record "Release 1.3
+  run"); the other ten levels have not.
 - The project's equivalence checker gives no verdict on the top, patched or
   not; the top's patch rests on the project's own miter and on sign-off's
   equiv and rtl checks.
