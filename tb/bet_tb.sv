@@ -55,6 +55,7 @@ module bet_tb;
   // cycles, one to the partitions, 128 of init and two to the port
   localparam integer READY_EARLIEST = 131;
   localparam integer READY_LATEST = 141;
+  localparam integer SLICE_FILL_CYCLES = 16;
 
   // an access in flight when rst_n falls may still end normally while the
   // apb_pclk side has not yet seen the reset through its synchronizer
@@ -178,6 +179,8 @@ module bet_tb;
   longint      window_accepted_both [PARTITIONS];
   longint      window_valid_cycles [CHANNELS];
   longint      window_transfers [CHANNELS];
+  // cycles in a row with both channels of a partition valid
+  integer      both_valid_run [PARTITIONS];
 
   // reset bookkeeping
   bit          reset_checks;
@@ -439,6 +442,10 @@ module bet_tb;
     end
   endtask
 
+  initial begin
+    for (int part = 0; part < PARTITIONS; part++) both_valid_run[part] = 0;
+  end
+
   // report ports, sampled at the edge and driven after it
   always @(posedge clk) begin : report_ports
     logic [15:0]  fired;
@@ -471,10 +478,17 @@ module bet_tb;
 
     for (int part = 0; part < PARTITIONS; part++) begin
       if (rpt_valid[2 * part] === 1'b1 && rpt_valid[2 * part + 1] === 1'b1) begin
-        cycles_both[part] = cycles_both[part] + 1;
-        accepted_both[part] = accepted_both[part] + fired[2 * part] + fired[2 * part + 1];
+        both_valid_run[part] = both_valid_run[part] + 1;
+        // the slices take up to eight reports ahead of the partition as a burst starts, so the
+        // burst rate counts only the cycles after they have filled
+        if (both_valid_run[part] > SLICE_FILL_CYCLES) begin
+          cycles_both[part] = cycles_both[part] + 1;
+          accepted_both[part] = accepted_both[part] + fired[2 * part] + fired[2 * part + 1];
+        end
         window_cycles_both[part] = window_cycles_both[part] + 1;
         window_accepted_both[part] = window_accepted_both[part] + fired[2 * part] + fired[2 * part + 1];
+      end else begin
+        both_valid_run[part] = 0;
       end
     end
 
@@ -1231,8 +1245,9 @@ module bet_tb;
     power_up();
     for (int channel = 0; channel < CHANNELS; channel++) source_random(channel, 0, ENTRIES, 1, 10, 16383);
 
-    window_start();
     set_offer_all(100);
+    wait_cycles(SLICE_FILL_CYCLES);
+    window_start();
     wait_cycles(1000);
     for (int part = 0; part < PARTITIONS; part++)
       check_rate($sformatf("partition %0d, both channels saturated", part), window_accepted_both[part], window_cycles_both[part]);
@@ -1240,6 +1255,7 @@ module bet_tb;
 
     for (int channel = 0; channel < CHANNELS; channel++) source_random(channel, 0, ENTRIES, 1, 10, 16383);
     for (int part = 0; part < PARTITIONS; part++) source_mode[(part < 4) ? 2 * part + 1 : 2 * part] = SOURCE_OFF;
+    wait_cycles(SLICE_FILL_CYCLES);
     window_start();
     wait_cycles(1000);
     for (int part = 0; part < PARTITIONS; part++) begin
@@ -1254,6 +1270,7 @@ module bet_tb;
       source_random(channel, 0, ENTRIES, 1, 10, 16383);
       set_offer(channel, 70, 0);
     end
+    wait_cycles(SLICE_FILL_CYCLES);
     window_start();
     wait_cycles(1000);
     for (int part = 0; part < PARTITIONS; part++)
@@ -1265,6 +1282,7 @@ module bet_tb;
       source_random(channel, 0, ENTRIES, 1, 10, 16383);
       set_offer(channel, 100, (channel % 2 == 1) ? 5 : 0);
     end
+    wait_cycles(SLICE_FILL_CYCLES);
     window_start();
     wait_cycles(1000);
     for (int part = 0; part < PARTITIONS; part++) begin
