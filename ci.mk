@@ -40,7 +40,7 @@ CI_PARTS := \
   ci-bench-bet_part_meco:3:ci-revision+kit-update \
   ci-tests:3
 
-.PHONY: ci ci-tests model-test bench-test reset-x ci-part-flow ci-top-flow ci-grade-part ci-grade-top \
+.PHONY: ci ci-tests model-test bench-test reset-x reset-ports ci-part-flow ci-top-flow ci-grade-part ci-grade-top \
   ci-compact-part ci-compact-top ci-revision ci-revised ci-pads $(addprefix ci-early-,$(CI_LEVELS)) \
   $(addprefix ci-mutants-,bet_top bet_part) $(addprefix ci-bench-,bet_top bet_part bet_top_900 bet_part_900 bet_top_meco bet_part_meco)
 
@@ -61,8 +61,8 @@ ci:
 signoff_partial = signoff run signoff/$(1).toml -j $(CI_JOBS) $(2) 2>&1 | tee $(3); \
   tail -n 1 $(3) | grep -q '^SIGNOFF PARTIAL'
 
-# model, testbench and four-state reset
-ci-tests: model-test bench-test reset-x
+# model, testbench, four-state reset and the reset ports
+ci-tests: model-test bench-test reset-x reset-ports
 
 model-test:
 	python3 -m pytest -q model
@@ -74,6 +74,11 @@ bench-test:
 # four-state run from all X: no control output may be unknown after reset
 reset-x:
 	tools/reset_x.sh
+
+# rpt_ready and dump_tvalid change only at a clk edge or with rst_n inside its
+# input delay, and no transfer completes while rst_n is low
+reset-ports:
+	tools/reset_ports.sh
 
 # sign-off's function checks
 # the grade's corners are the updated kit's, which even its design check reads

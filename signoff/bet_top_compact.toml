@@ -92,6 +92,12 @@ name = ["dump_tready"]
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 
+# the core reset comes from a clk register outside, in both modes
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
@@ -174,15 +180,9 @@ reason = "loaded before the acknowledge rises, and sampled only behind the synch
 # resets
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_presetn"]
+from = ["apb_presetn"]
 modes = ["shift"]
-reason = "test_mode takes the reset synchronizers out of the path, so the reset ports act directly under the tester's control"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage reset synchronizer of the clk domain"
+reason = "test_mode takes the reset synchronizer of the apb_pclk domain out of the path, so apb_presetn acts directly under the tester's control"
 
 [[crossing]]
 scheme = "reset"
