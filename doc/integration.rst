@@ -32,15 +32,18 @@ Clocks and resets
    * - ``apb_pclk``
      - 100 MHz, asynchronous to ``clk``.
    * - ``rst_n``
-     - Sampled by a two-stage synchronizer on ``clk``, which must run. Hold it
+     - Driven from a ``clk`` register, within the input delay below, and
+       sampled by a two-stage synchronizer on ``clk``, which must run. Hold it
        low for at least four ``apb_pclk`` cycles and four ``clk`` cycles.
    * - ``apb_presetn``
      - Sampled by a two-stage synchronizer on ``apb_pclk``, which must run.
-       Hold it low for at least three ``apb_pclk`` cycles.
+       Hold it low for at least three ``apb_pclk`` cycles. It must also reset
+       the APB master, because it holds ``apb_pready`` and ``apb_pslverr`` low
+       directly.
 
 Both resets are synchronized inside the block. After ``rst_n`` rises the block
-initialises its tables for about 136 cycles, with ``rpt_ready`` low, before it
-takes reports.
+initialises its tables with ``rpt_ready`` low, and takes its first report at
+the 136th rising edge of ``clk``.
 
 Port timing
 -----------
@@ -58,6 +61,8 @@ on these paths.
      - input delay 560 ps (max), 0 ps (min)
    * - ``rpt_ready``
      - output delay 560 ps (max), 0 ps (min)
+   * - ``rst_n``
+     - input delay 100 ps (max), 0 ps (min)
    * - ``dump_tvalid``, ``dump_tdata``, ``dump_tlast``
      - output delay 500 ps (max), 0 ps (min)
    * - ``dump_tready``

@@ -128,7 +128,8 @@ entry's new accumulated value (its score).
   score first stays ahead, and an entry whose score does not change keeps its
   place.
 * An index not listed enters if its score is larger than the smallest listed
-  score (an empty slot counts as score 0), and the smallest entry leaves.
+  score (an empty slot counts as score 0), and the last listed entry leaves,
+  which among equal smallest scores is the one that reached that score last.
 * A score of 0 is never listed. Empty slots stand at the end of the list with
   index 0 and score 0.
 * A sweep halves every listed score in the cycle that the epoch toggles. The
@@ -164,8 +165,8 @@ Top ports
    * - ``rst_n``
      - in
      - 1
-     - async
-     - Core reset, active low, synchronized inside
+     - ``clk``
+     - Core reset, active low, passed through a two-stage synchronizer
    * - ``rpt_valid``
      - in
      - 16
@@ -272,10 +273,13 @@ buffer has room for it, so a slow ``dump_tready`` never drops a beat. Once
 ``dump_tvalid`` is high it stays high, with the same data, until the beat
 transfers.
 
-After the first beat, ``dump_tvalid`` is low for at most 100 cycles in a row
-until the last beat has transferred. This holds under any report load and
-during a sweep or a clear, except while every report taken addresses one
-bank, which holds the dump reads of that bank (see Where requests meet).
+The dump has no fixed rate. With ``dump_tready`` high, an idle block sends
+about 0.72 beats a cycle. After the first beat, ``dump_tvalid`` is low for at
+most 100 cycles in a row while no report is taken. While reports are taken,
+each dump read waits for a background slot in which no report reads its bank,
+and a running sweep or clear takes turns with it. The gaps therefore grow as
+reports crowd that bank and have no bound, and a burst whose reports all
+address one bank holds the dump reads of that bank until it ends.
 
 APB
 ~~~
@@ -284,14 +288,17 @@ The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``, without
 ``PPROT`` and ``PSTRB``. Registers are 32 bits wide and word addressed.
 An access to a register in the ``clk`` domain takes a few ``apb_pclk``
 cycles, with ``apb_pready`` low until the crossing returns. An address that
-maps to no register reads 0, ignores writes and ends without error. While the
-core domain is in reset, every access ends in its access phase with
-``apb_pslverr`` high and ``apb_prdata`` at 0, and changes nothing.
+maps to no register reads 0, ignores writes and ends without error. A write
+to a read-only register is ignored and ends without error. While the core
+domain is in reset, every access ends in its first access cycle, without wait
+states, with ``apb_pslverr`` high and ``apb_prdata`` at 0, and changes
+nothing.
 
-The slave starts an access when ``apb_psel`` rises and answers no earlier
-than the next cycle, which the protocol makes the access phase. It therefore
-never reads ``apb_penable``, and a protocol assertion checks only that
-``apb_penable`` is never high without ``apb_psel``.
+The slave starts an access in each setup phase, when ``apb_psel`` rises or in
+the cycle after a transfer ends with ``apb_psel`` still high. It answers no
+earlier than the next cycle, which the protocol makes the access phase. It
+therefore never reads ``apb_penable``, and a protocol assertion checks only
+that ``apb_penable`` is never high without ``apb_psel``.
 
 Register map
 ------------
@@ -403,9 +410,10 @@ clock: an interval of 2^24 cycles lasts 20.97 ms at 800 MHz and 18.64 ms in
 the 900 MHz grade.
 
 ``CLEAR`` empties the worst-page lists and zeroes every table. It waits for a
-running sweep to finish, and is sent before a held sweep. A ``CLEAR`` written
-while one is running or waiting is ignored. The merged list is not changed by
-a clear.
+running sweep to finish, and is sent before a held sweep. A ``CMD`` write that
+sets both ``SWEEP`` and ``CLEAR`` sends the clear and holds the sweep. A
+``CLEAR`` written while one is running or waiting is ignored. The merged list
+is not changed by a clear.
 
 The top sends a sweep or a clear only when no earlier one is running: after it
 sends either, it waits until it has seen every partition's sweep status rise
@@ -413,17 +421,23 @@ and fall again before it sends the next. The partitions are therefore halved
 the same number of times, and a sweep and a clear never overlap.
 
 ``MERGE`` copies the eight partition lists at one cycle and rebuilds the
-merged list, which reads as it was until ``MERGE_BUSY`` falls. A ``MERGE``
-written while one is running is ignored.
+merged list, which reads as it was until ``MERGE_BUSY`` falls. ``MERGE_BUSY``
+rises in the cycle after the write is executed. The lists are copied
+(``wp_req``) one cycle later, or in the cycle after ``INIT_DONE`` rises for a
+``MERGE`` written before it, and ``MERGE_BUSY`` falls 133 cycles after the
+copy. A ``MERGE`` written while one is running is ignored.
 
 ``DUMP`` starts a dump on the dump port. A ``DUMP`` written while one is
 running is ignored.
 
-The shortest useful aging interval is longer than a sweep under full load.
-A sweep under a sustained burst takes 1,024 background slots at one slot in
-sixteen, about 16,400 cycles, and a sweep on an idle partition about 1,030
-cycles. A shorter interval does no harm: requests are held or dropped as
-above and counted.
+A sweep takes 1,024 background slots in each partition. ``SWEEP_BUSY``
+rises in the cycle after the ``SWEEP`` write is executed. On an idle block it
+stays high for 1,036 cycles. Under a burst on every channel with indices
+spread over the banks, and no dump running, a background slot comes once in
+sixteen cycles and it stays high for 16,390 to 16,430 cycles. Reports that
+crowd one bank hold it longer, as Where requests meet gives. The shortest
+useful aging interval is longer than a sweep under full load. A shorter
+interval does no harm: requests are held or dropped as above and counted.
 
 Where requests meet
 -------------------
@@ -456,6 +470,10 @@ Where requests meet
    * - Sweep or clear and merge
      - The merged list is the lists as copied at the merge's start. A later
        sweep or clear does not change it.
+   * - Report and merge
+     - The merged list holds every report that transfers at a top port before
+       ``apb_psel`` rises for the ``MERGE`` write, and none that transfers
+       after that write completes. For one in between the order is free.
    * - Dump and merge
      - Independent; both run together.
    * - Merge and merge, dump and dump, clear and clear
@@ -473,7 +491,8 @@ Latency
 A report taken by a partition in cycle 0 at its port is written to the table
 at the end of cycle 5, so the table holds it after six cycles. The limit is
 seven. Through the top, a report that transfers at a top port in cycle 0 is
-taken by its partition in cycle 3 at the earliest.
+taken by its partition in cycle 3 at the earliest and in cycle 7 at the
+latest.
 
 Resets
 ------
@@ -500,23 +519,27 @@ Resets
      - every ``clk`` register. An access in flight when ``apb_presetn`` falls
        may or may not take effect.
 
-Each reset pin is sampled by a two-stage synchronizer in its own domain, so
-the domain enters reset two or three of its clock cycles after the pin falls
-and leaves it two or three cycles after the pin rises. The domain's clock must
-run while its reset is low. ``rpt_ready`` and ``dump_tvalid`` are also held
-low directly by ``rst_n``, and ``apb_pready`` and ``apb_pslverr`` by
-``apb_presetn``, so no transfer completes at a port while its reset pin is low
-or while its domain is in reset. Each reset may be asserted alone, or with the
-other in any order.
+Each reset pin is sampled by a two-stage synchronizer in its own domain.
+``rst_n`` is an input of the ``clk`` domain, which changes within its input
+delay after a rising edge of ``clk``, so the core domain enters reset two
+cycles after it falls and leaves reset two cycles after it rises.
+``apb_presetn`` is asynchronous, and the APB side enters and leaves reset two
+or three ``apb_pclk`` cycles after it changes. The domain's clock must run
+while its reset is low. ``rpt_ready`` and ``dump_tvalid`` are also held low
+directly by ``rst_n``, and ``apb_pready`` and ``apb_pslverr`` by
+``apb_presetn``, which also resets the APB master. No transfer therefore
+completes at a port at a clock edge at which its reset pin is low, and a dump
+that is cut ends without ``dump_tlast``. Each reset may be asserted alone, or
+with the other in any order.
 
 After ``rst_n`` rises:
 
-* The core logic leaves reset two or three ``clk`` cycles later and the
-  partitions one cycle after that. Each partition then initialises its table
-  for 128 cycles and raises its ready status. ``rpt_ready`` rises in the
-  second cycle after that, about 136 cycles after ``rst_n`` rises, and
-  ``INIT_DONE`` with it. A report held valid from the first cycle transfers
-  then.
+* The core logic leaves reset two ``clk`` cycles later and the partitions
+  one cycle after that. Each partition then initialises its table for 128
+  cycles and raises its ready status. ``rpt_ready`` rises on all sixteen
+  channels in one cycle, in the second cycle after that, and ``INIT_DONE``
+  with it, so that a report held valid from the first cycle transfers at the
+  136th rising edge of ``clk`` after ``rst_n`` rises.
 * An APB access that starts within four ``apb_pclk`` cycles of ``rst_n``
   rising may still end with ``apb_pslverr`` and no effect. Every later access
   ends normally. A command written before ``INIT_DONE`` waits for it.
@@ -662,9 +685,10 @@ A grant in the same cycle as ``dmp_req`` counts for the new stream, and beats
 of reads issued before the restart are not sent.
 The stream has 1,024 beats, entry 0 first, with ``dmp_last`` on entry 1023.
 For each ``dmp_ready`` pulse the partition issues one read into its
-background lane and sends the beat when the read returns. A beat can take up
-to about forty cycles under a report burst while a sweep runs, since the
-walker and the dump reader take free bank slots in turn.
+background lane and sends the beat when the read returns. The read waits for
+a background slot in which no report reads its bank, and a running sweep or
+clear takes turns with it, so under reports a beat has no bound on its
+delay.
 
 A beat in the cycle right after ``wp_req`` or ``dmp_req`` was decided before
 the request and still belongs to the earlier stream. Every later beat belongs
@@ -711,7 +735,8 @@ that behaviour with two changes: a sweep halves the peak syndrome weight, and
 the register ``DUMP_MASK`` selects the partitions that a dump streams.
 Everything that this section does not name is as released. With
 ``DUMP_MASK`` at its reset value every port and register behaves exactly as
-in release 1.2, except that address 0x01C reads 0xFF.
+in release 1.2, except that address 0x01C reads 0xFF and that a sweep halves
+the peak.
 
 Peak syndrome weight
 ~~~~~~~~~~~~~~~~~~~~
@@ -766,8 +791,8 @@ of the highest selected partition. A partition that is not selected receives
 no ``dmp_req`` and spends no background slot on the dump. The dump passes
 from one selected partition to the next in the same cycles as it passed to
 the following partition in release 1.2, so the lowest selected partition
-starts as soon after the command as partition 0 did, and the bound of 100
-cycles on gaps between beats holds.
+starts as soon after the command as partition 0 did, and the gaps between
+beats are as in release 1.2.
 
 ``DUMP_MASK`` takes a write only while ``DUMP_BUSY`` is low, and ignores
 bits 31:8 of the write data. A write while
