@@ -44,10 +44,10 @@ $(BET_TOP_BUILD)/1_synth.v: $(BET_TOP_RTL) $(BET_TOP_SDC) $(BET_TOP_SETUP) tools
 $(BET_TOP_BUILD)/2_floorplan.odb: $(BET_TOP_BUILD)/1_synth.v $(BET_PART_VIEWS)/bet_part.lef flow/bet_top/floorplan.tcl $(BET_TOP_SETUP)
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/floorplan.tcl > $(BET_TOP_LOGS)/2_floorplan.log 2>&1
 
-$(BET_TOP_BUILD)/3_place.odb: $(BET_TOP_BUILD)/2_floorplan.odb flow/bet_top/place.tcl flow/bet_top/reset_route.tcl flow/bet_top/placing.tcl tools/layout_hooks.tcl
+$(BET_TOP_BUILD)/3_place.odb: $(BET_TOP_BUILD)/2_floorplan.odb flow/bet_top/place.tcl
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/place.tcl > $(BET_TOP_LOGS)/3_place.log 2>&1
 
-$(BET_TOP_BUILD)/4_cts.odb: $(BET_TOP_BUILD)/3_place.odb flow/bet_top/clock.tcl flow/bet_top/trunk.tcl flow/bet_top/placing.tcl tools/layout_hooks.tcl $(BET_TOP_VIEW_FILES)
+$(BET_TOP_BUILD)/4_cts.odb: $(BET_TOP_BUILD)/3_place.odb flow/bet_top/clock.tcl flow/bet_top/trunk.tcl tools/layout_hooks.tcl $(BET_TOP_VIEW_FILES)
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/clock.tcl > $(BET_TOP_LOGS)/4_cts.log 2>&1
 
 $(BET_TOP_BUILD)/5_route.odb: $(BET_TOP_BUILD)/4_cts.odb flow/bet_top/route.tcl tools/layout_hooks.tcl
