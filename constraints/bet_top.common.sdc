@@ -83,10 +83,24 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # resets
 # rst_n is launched by a clk register outside, like the report inputs, and
-# besides its synchronizer it holds rpt_ready and dump_tvalid low through
-# the port gates, so those paths run from this budget to theirs
-set_input_delay {*}$core_clock -max 100 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+# besides its synchronizer it holds rpt_ready and dump_tvalid low through the
+# port gates, so those paths run from its budget to theirs. The layouts were
+# built with rst_n bounded as an asynchronous pin instead, and the layout
+# constraints set layout_reset_bounds to keep that form, so that make rebuilds
+# the released layouts as they are.
+if {[info exists layout_reset_bounds]} {
+  # rst_n is asynchronous and enters its reset synchronizer, so it is bounded instead of budgeted
+  set_max_delay $bound_period -ignore_clock_latency -from [get_ports rst_n]
+  # rst_n follows no clock, so it has no hold check
+  set_false_path -hold -from [get_ports rst_n]
+  # rst_n also holds rpt_ready and dump_tvalid low at once; the bounds cover their budgets outside as well
+  set_max_delay [expr {$bound_period + 560}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rpt_ready[*]}]
+  # the same for dump_tvalid, whose budget outside is 500 ps
+  set_max_delay [expr {$bound_period + 500}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports dump_tvalid]
+} else {
+  set_input_delay {*}$core_clock -max 100 [get_ports rst_n]
+  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+}
 # apb_presetn is asynchronous and enters its reset synchronizer, so it is bounded instead of budgeted
 set_max_delay $bound_period -ignore_clock_latency -from [get_ports apb_presetn]
 # apb_presetn follows no clock, so it has no hold check

@@ -2,7 +2,6 @@ source flow/bet_top/setup.tcl
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
-source tools/layout_hooks.tcl
 set_thread_count $thread_count
 
 read_timing_views [concat $slow_libs $macro_libs]
@@ -49,7 +48,6 @@ foreach chain [concat $core_chains $apb_chains] {
 
 # timing-driven placement and electrical repair
 buffer_ports -buffer_cell $port_buffer
-source flow/bet_top/reset_route.tcl
 if {[info exists strip_ports]} {
   puts "strip: [fence_port_buffers strip $strip_ports] port buffers fenced"
 }

@@ -105,12 +105,6 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # placement
 set place_density 0.6
 set port_buffer BUFx4_ASAP7_75t_R
-# rst_n gates rpt_ready within the cycle from the die's south-west corner to
-# the far end of the north edge, so its net takes repeaters at fixed places
-set reset_repeater BUFx16f_ASAP7_75t_L
-set reset_tap BUFx2_ASAP7_75t_L
-set reset_step 150.0
-set reset_layers M6-M7
 
 # clock tree
 # the trunk and its H-tree take LVT buffers on M6 and M7, a repeater at most
