@@ -15,7 +15,7 @@ foreach lib [concat [string map {_SS_ _TT_} $slow_libs] $macro_typical_libs] {
 foreach lib [concat $fast_libs $macro_fast_libs] {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_reset.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
