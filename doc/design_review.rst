@@ -240,8 +240,8 @@ Plan findings
      - medium
      - Not taken. The crossing keeps its three-cycle loop; the slices'
        valid pin was taken off the data path instead.
-     - ``+test=burst`` and the burst rate (1.022 reports a cycle) on the
-       grade's RTL.
+     - ``+test=burst`` and the burst rate (1.000 reports a cycle in steady
+       state) on the grade's RTL.
    * - G5
      - At 2.25 mW per SRAM the top's VSS drop grows from 1.639% to about
        1.84%, over its 1.8% share.
@@ -309,7 +309,8 @@ Findings of the grade's reading
      - medium
      - The slices hold four reports behind a registered ready, as the
        interface specification states. The grade adds no stage there.
-     - ``+test=burst`` and the burst rate of 1.022 reports a cycle.
+     - ``+test=burst`` and the burst rate of 1.000 reports a cycle in steady
+       state.
    * - 6
      - Every path under 113 ps of slack at 1,250 ps fails at 1,111 ps, and
        only two are named.

@@ -1,5 +1,5 @@
 name,figure,value
-bet_part,bench_partition_burst_rate,1.022
+bet_part,bench_partition_burst_rate,1
 bet_part,cell_area_um2,4510.89
 bet_part,core_area_um2,8589.84
 bet_part,die_area_um2,12140.1
@@ -12,7 +12,7 @@ bet_part,setup_slack_ns,0.088943
 bet_part,synth_cells,23476
 bet_part,timed_endpoints,24376
 bet_part,wire_length_um,212999
-bet_part_900,bench_partition_burst_rate,1.022
+bet_part_900,bench_partition_burst_rate,1
 bet_part_900,cell_area_um2,4553.3
 bet_part_900,core_area_um2,8589.84
 bet_part_900,die_area_um2,12140.1
@@ -25,7 +25,7 @@ bet_part_900,setup_slack_ns,0.071612
 bet_part_900,synth_cells,24906
 bet_part_900,timed_endpoints,24376
 bet_part_900,wire_length_um,217065
-bet_part_compact,bench_partition_burst_rate,1.022
+bet_part_compact,bench_partition_burst_rate,1
 bet_part_compact,cell_area_um2,4487.37
 bet_part_compact,core_area_um2,6304.11
 bet_part_compact,die_area_um2,9411.1
@@ -38,7 +38,7 @@ bet_part_compact,setup_slack_ns,0.0856
 bet_part_compact,synth_cells,23529
 bet_part_compact,timed_endpoints,24376
 bet_part_compact,wire_length_um,211960
-bet_part_eco,bench_partition_burst_rate,1.022
+bet_part_eco,bench_partition_burst_rate,1
 bet_part_eco,cell_area_um2,4511.01
 bet_part_eco,core_area_um2,8589.84
 bet_part_eco,die_area_um2,12140.1
@@ -51,7 +51,7 @@ bet_part_eco,setup_slack_ns,0.025653
 bet_part_eco,synth_cells,23476
 bet_part_eco,timed_endpoints,24376
 bet_part_eco,wire_length_um,213002
-bet_part_meco,bench_partition_burst_rate,1.022
+bet_part_meco,bench_partition_burst_rate,1
 bet_part_meco,cell_area_um2,4636.6
 bet_part_meco,core_area_um2,8589.84
 bet_part_meco,die_area_um2,12140.1
@@ -64,7 +64,7 @@ bet_part_meco,setup_slack_ns,0.024182
 bet_part_meco,synth_cells,23453
 bet_part_meco,timed_endpoints,24612
 bet_part_meco,wire_length_um,216404
-bet_part_spare,bench_partition_burst_rate,1.022
+bet_part_spare,bench_partition_burst_rate,1
 bet_part_spare,cell_area_um2,4636.6
 bet_part_spare,core_area_um2,8589.84
 bet_part_spare,die_area_um2,12140.1

@@ -42,7 +42,7 @@ its paths, its power and the drop are estimates.
 | Changed cells besides replaced ones | at most 5% | | 9 of 28,447 (0.03%) | | 0 of 43,033 | change count |
 | Macros, outlines, pins | as frozen | | equal | | equal | frozen-layout check; sign-off frozen |
 | Die area | partition at most 12,141 um2, top 116,596 um2 | 12,140 um2 | 12,140 um2 | 116,596 um2 | 116,596 um2 | sign-off goals |
-| Throughput in a burst | 1.0 report a cycle per partition | 1.022 | 1.022 | 1.022 | 1.022 | bench `+test=workload` |
+| Throughput in a burst, steady state | 1.0 report a cycle per partition | 1.000 | 1.000 | 1.000 | 1.000 | sign-off bench (locked bench `+test=workload`) |
 | SLVT share | at most 25% per level | 0.2% | 0.1% | 0% | 0% | SLVT check |
 | Utilization at floorplan | 54% | 53.9% | as frozen | | | utilization check |
 | Channels between partitions | at most 10 um | | | 6.48 um | 6.48 um | channel check |
@@ -77,7 +77,7 @@ column, on commit c14186c (run record "Speed grade at 900 MHz"); the release
 | Utilization at floorplan | 54% | 54.5% | | 53.9% | | utilization check |
 | Outline, pins, partition places | as release 1.0 | 12,140 um2 | equal (supply pins follow the new M9) | | equal | sign-off frozen and goals; frozen-layout check |
 | Dump registers in the west strip | all 74 | | all 74 | | | strip check |
-| Throughput in a burst | 1.0 report a cycle | 1.022 | 1.022 | 1.022 | 1.022 | bench `+test=workload` |
+| Throughput in a burst, steady state | 1.0 report a cycle | 1.000 | 1.000 | 1.000 | 1.000 | sign-off bench (locked bench `+test=workload`) |
 | Mutants caught, own bench | 85%, control 70% | 90%, 95% | 96.7%, 80% | 86.7%, 85% | 96.7%, 80% | sign-off mutants |
 | Channels between partitions | at most 10 um | | 6.48 um | | 6.48 um | channel check |
 | Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
@@ -121,7 +121,7 @@ release 1.0 ECO columns are the figures above.
 | Channels between partitions | at most 10 um | | 6.03 um | | 6.48 um | channel check |
 | Top pins | release 1.0's edges and order | | equal | | equal | pin order check |
 | Dump registers in the west strip | all 74 | | all 74 | | | strip check |
-| Throughput in a burst | 1.0 report a cycle | 1.022 | 1.022 | 1.022 | 1.022 | bench `+test=workload` |
+| Throughput in a burst, steady state | 1.0 report a cycle | 1.000 | 1.000 | 1.000 | 1.000 | sign-off bench (locked bench `+test=workload`) |
 | Mutants caught, own bench | 85%, control 70% | 86.7%, 85% | 96.7%, 80% | 86.7%, 85% | 96.7%, 80% | sign-off mutants |
 | Scan shift, four-state reset | all 19 chains; no control output unknown | | 0 bits wrong; none | | 0 bits wrong; none | scan shift script, four-state reset check |
 | Hand-off read-back | within 15 ps of flat | | 2.4 ps at most | | | `make handoff-check` |
