@@ -73,6 +73,17 @@ structure. The interface
 specification gives what each reset does, its minimum length and the first
 cycle after it.
 
+``rst_n`` also holds ``rpt_ready`` and ``dump_tvalid`` low through a gate at
+each port, so it is an input of ``clk`` with 100 ps outside. Its path from
+the south-west corner to ``rpt_ready[15]`` at the north-east one is about
+670 um, and the 1,250 ps period leaves it 552 ps inside after the port
+budgets and the uncertainty (413 ps at the grade's 1,111 ps). The top's
+``rst_n`` tree is therefore built after routing, by a reset ECO, with
+BUFx16f repeaters every 150 um up the west strip and along the north strip
+on M6 and M7. The synchronizer's first stage sits in the west strip, where
+its clock leaf is later than the mean arrival that the budget counts from,
+so its input takes delay buffers until its hold slack reaches 5 ps.
+
 Partition
 ---------
 

@@ -694,6 +694,90 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Release 1.3 run
+   * - 57
+     - a38832a
+     - all twelve levels
+     - sign-off bench, ``--only lock,design,bench --record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Synchronous core reset (burst figure 1.000 at every level)
+   * - 58
+     - b7e91f9
+     - top, grade top, compact top, as built
+     - sign-off ``--only slack``, synchronous reset
+     - -256.9, -428.5, -342.4 (``rst_n`` to ``rpt_ready``)
+     - 
+     - -7.5, -53.1, -5.6 (first synchronizer stage)
+     - 
+     - 
+     - 
+     - 
+     - Synchronous core reset
+   * - 59
+     - d5d7f09
+     - top, grade top, compact top
+     - reset ECO between route and final
+     - met in the flow's view
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 60
+     - d5d7f09
+     - partition
+     - sign-off, whole, ``--record``
+     - +88.9
+     - 0
+     - +6.4
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 61
+     - d5d7f09
+     - top, reset ECO
+     - sign-off, whole, ``--record``
+     - +53.2 (``rst_n`` to ``rpt_ready`` +99.8)
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 62
+     - d5d7f09
+     - partition ECO
+     - sign-off, whole, ``--record``
+     - +25.7
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 63
+     - d5d7f09
+     - top ECO, on the reset ECO
+     - sign-off, whole, ``--record``
+     - +31.6 (``rst_n`` to ``rpt_ready`` +83.7)
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -77,21 +77,21 @@ bet_part_spare,setup_slack_ns,0.026739
 bet_part_spare,synth_cells,23476
 bet_part_spare,timed_endpoints,24612
 bet_part_spare,wire_length_um,213827
-bet_top,bench_partition_burst_rate,1.022
-bet_top,cell_area_um2,6508.64
+bet_top,bench_partition_burst_rate,1
+bet_top,cell_area_um2,6509.56
 bet_top,core_area_um2,116386
 bet_top,die_area_um2,116596
-bet_top,excepted_endpoints,6252
-bet_top,exceptions,15
-bet_top,hold_slack_ns,0.00594
-bet_top,max_delays_ns,11.06
+bet_top,excepted_endpoints,1004
+bet_top,exceptions,11
+bet_top,hold_slack_ns,0.005937
+bet_top,max_delays_ns,7.5
 bet_top,period_ns,1.25
-bet_top,power_mw,480.877
-bet_top,setup_slack_ns,0.053166
+bet_top,power_mw,480.876
+bet_top,setup_slack_ns,0.053202
 bet_top,synth_cells,30307
-bet_top,timed_endpoints,40168
-bet_top,wire_length_um,455939
-bet_top_900,bench_partition_burst_rate,1.022
+bet_top,timed_endpoints,40167
+bet_top,wire_length_um,456195
+bet_top_900,bench_partition_burst_rate,1
 bet_top_900,cell_area_um2,6491.38
 bet_top_900,core_area_um2,116386
 bet_top_900,die_area_um2,116596
@@ -105,7 +105,7 @@ bet_top_900,setup_slack_ns,0.06391
 bet_top_900,synth_cells,30305
 bet_top_900,timed_endpoints,40066
 bet_top_900,wire_length_um,454800
-bet_top_compact,bench_partition_burst_rate,1.022
+bet_top_compact,bench_partition_burst_rate,1
 bet_top_compact,cell_area_um2,6686.42
 bet_top_compact,core_area_um2,91978.4
 bet_top_compact,die_area_um2,92163.6
@@ -119,21 +119,21 @@ bet_top_compact,setup_slack_ns,0.079626
 bet_top_compact,synth_cells,30323
 bet_top_compact,timed_endpoints,40172
 bet_top_compact,wire_length_um,433722
-bet_top_eco,bench_partition_burst_rate,1.022
-bet_top_eco,cell_area_um2,6508.66
+bet_top_eco,bench_partition_burst_rate,1
+bet_top_eco,cell_area_um2,6509.58
 bet_top_eco,core_area_um2,116386
 bet_top_eco,die_area_um2,116596
-bet_top_eco,excepted_endpoints,6252
-bet_top_eco,exceptions,15
-bet_top_eco,hold_slack_ns,0.006944
-bet_top_eco,max_delays_ns,11.06
+bet_top_eco,excepted_endpoints,1004
+bet_top_eco,exceptions,11
+bet_top_eco,hold_slack_ns,0.006559
+bet_top_eco,max_delays_ns,7.5
 bet_top_eco,period_ns,1.25
 bet_top_eco,power_mw,481.54
-bet_top_eco,setup_slack_ns,0.03157
+bet_top_eco,setup_slack_ns,0.03158
 bet_top_eco,synth_cells,30307
-bet_top_eco,timed_endpoints,40168
-bet_top_eco,wire_length_um,455938
-bet_top_meco,bench_partition_burst_rate,1.022
+bet_top_eco,timed_endpoints,40167
+bet_top_eco,wire_length_um,456202
+bet_top_meco,bench_partition_burst_rate,1
 bet_top_meco,cell_area_um2,6573.54
 bet_top_meco,core_area_um2,116386
 bet_top_meco,die_area_um2,116596
@@ -147,7 +147,7 @@ bet_top_meco,setup_slack_ns,0.044819
 bet_top_meco,synth_cells,30414
 bet_top_meco,timed_endpoints,40243
 bet_top_meco,wire_length_um,469227
-bet_top_spare,bench_partition_burst_rate,1.022
+bet_top_spare,bench_partition_burst_rate,1
 bet_top_spare,cell_area_um2,6573.54
 bet_top_spare,core_area_um2,116386
 bet_top_spare,die_area_um2,116596

@@ -189,6 +189,41 @@ again, and 1,622 beats changed.
 
 ## Status
 
+**After release 1.3: synchronous core reset, main.** `rst_n` is an input of
+`clk` with a budget of 100 ps outside, and its paths through the port gates
+to `rpt_ready` and `dump_tvalid` are timed from that budget to the ports'
+budgets, with no exception (interface specification, Resets; integration
+notes, Port timing). The released top layouts missed that by 257 to 428 ps,
+and their first synchronizer stage missed hold by up to 53 ps, so every top
+layout takes a scripted reset ECO between route and final, which builds the
+`rst_n` tree again and pads the synchronizer's input; the ECO, spare and
+metal-only tops are built on the ECO'd `bet_top` (run record "Synchronous
+core reset"). The partitions' layouts and constraints are unchanged. Whole
+sign-off runs recorded with `--record` on the layouts of commit d5d7f09:
+
+| Level | Verdict | Setup, SS / hold, FF | `rst_n` to `rpt_ready`, SS | Static IR drop, VDD / VSS |
+|---|---|---|---|---|
+| `bet_part` | PASS, 28 checks | +88.9 / +6.4 ps | | 0.286 / 0.395% |
+| `bet_top` | PASS, 29 checks | +53.2 / +5.9 ps | +99.8 ps | 1.242 / 1.638%; sums 1.528 / 2.032% |
+| `bet_part_eco` | PASS, 29 checks | +25.7 / +6.2 ps | | 0.287 / 0.396% |
+| `bet_top_eco` | PASS, 30 checks | +31.6 / +6.6 ps | +83.7 ps | 1.244 / 1.639%; sums 1.530 / 2.036% |
+The grade, compact, spare and metal-only tops and their partitions were not
+signed off in this round. The grade and compact tops were laid out with the
+reset ECO (0 router markers, `rst_n` paths met in the flow's own timing),
+the spare top was built on the ECO'd top, and the metal-only top does not
+build (below). Flat timing of the ECO'd `bet_top`: setup +24.2 ps slow, hold
++5.6 ps fast, insertion 567.6 / 431.1 / 359.7 ps, skew 36.6 / 22.6 / 24.8 ps
+(`make bet_top-flat`); of the ECO top: +7.1 / +6.2 ps, insertion 576.9 /
+439.2 / 365.7 ps, skew 36.2 / 23.3 / 25.4 ps (`make eco-flat`). Scan shift
+(19 chains, 0 bits wrong), the four-state reset on the netlists, the SLVT,
+channel and IR-split checks pass at `bet_top`.
+
+The tables above still give release 1.3's figures for the tops, from the
+layouts before the reset ECO, except the burst throughput, which the locked
+bench now counts in steady state (1.000 at every level, sign-off bench runs
+recorded with `--record`). The tops' hand-off read-back and the spare and
+metal-only checks were not run on the new layouts in this round.
+
 **Release 1.3: the spare base and the metal-only revision, commit
 d38c1da.** The spare and metal-only figures come from the commits named in
 the section above (records in `runs/`), each level signed off in a whole run
@@ -316,6 +351,23 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
+- Not signed off since the reset ECO: `bet_part_900` and `bet_top_900`,
+  `bet_part_compact` and `bet_top_compact`, `bet_part_spare` and
+  `bet_top_spare`, `bet_part_meco` and `bet_top_meco`. The grade, compact and
+  spare tops are laid out with the ECO; their last sign-offs (release 1.3)
+  were of the layouts before it, and against constraints that bounded
+  `rst_n` as an asynchronous pin.
+- The layout constraints still bound `rst_n` as an asynchronous pin
+  (`layout_reset_bounds`), as the layouts were built, so the flow's own
+  timing before the reset ECO does not see its budget.
+- The metal-only top is not built on the new spare base: its patch, written
+  again by the generator (22 lines on other spares), left router markers
+  after each of the flow's three mappings (2, 17 and 3), and a trial fourth
+  mapping left two V1 cuts of spare group 17's tie net against an
+  obstruction (run record "Synchronous core reset"). `make meco`, `make
+  layouts`, `make signoff` and `make handoff` stop there.
+- `make signoff` has not been run on a fresh clone of main since the reset
+  ECO; the layouts were built in the working build by the same rules.
 - `make signoff` runs the sign-off command without its `--release` option,
   at every release so far; each run prints the figures that bind at a
   release (mutants and coverage by each level's own bench alone) and they
@@ -391,8 +443,18 @@ Open and known weaknesses:
 - The partition's timing views are written from the layout tool's
   extraction, which reads up to 10.5 ps off sign-off's at a crossing; the
   read-back check allows 15 ps.
-- The bench's bound on the gap between dump beats holds only while reports
-  do not all address one bank, and no test runs such a burst during a dump.
+- The locked bench holds the gaps between dump beats to 100 cycles in all
+  its runs, under report loads that spread over the banks; while reports are
+  taken the interface specification gives the gaps no bound, and no test
+  measures them under a load that crowds one bank.
+- The lengths of `SWEEP_BUSY` and `MERGE_BUSY` in the interface
+  specification come from a measurement bench on the RTL that is not in the
+  repository; no test checks them.
+- The reset-port bench (`tests/reset_ports_tb.sv`) runs on the RTL with no
+  delays, so it checks when the ports may change and that no transfer
+  completes while `rst_n` is low; the timing inside the input window is
+  sign-off's. Its fall points are a fixed list, and a rise outside the window
+  changes nothing that it can see.
 - The partition power (58.8 mW each, 51.5 mW of it the SRAMs' Liberty
   energies and the 2 mW per SRAM of the limits) is far above the plan's
   SRAM-only premise, and the SRAM has no layout, so the drop is an estimate.
