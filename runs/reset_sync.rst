@@ -146,6 +146,26 @@ a time on 15 cores:
      - +31.6 / +6.6 ps
      - +83.7 ps (``rpt_ready[2]``)
      - 
+   * - ``bet_part_900``
+     - PASS, 28 checks
+     - 
+     - 
+     - as released
+   * - ``bet_top_900``
+     - FAIL, slack (run stopped after it)
+     - 
+     - -221.7 ps (``rpt_ready[13]``)
+     - 
+
+At the grade the ECO's own timing had read the path met (+129.3 ps at
+``rpt_ready[14]``), and sign-off reads it 221.7 ps short. There the port
+gates are NOR2x1 cells by the ready registers in the spine (``_31154_`` at
+349.8, 160.1 um), 140 um below the north strip where the route runs, so the
+tap runs down to each gate and its chain of three buffers, laid out before
+the ECO, runs back up to the pin; the flat timing shows 115 ps in the gate
+and 142 ps in its chain. The ECO rebuilds only the ``rst_n`` side,
+so the grade needs the gates moved to the pins or driven stronger, and the
+ECO's own timing needs to agree with sign-off's before it is trusted.
 
 Own checks on the new layouts: flat timing of ``bet_top`` (setup +24.2 ps
 slow, hold +5.6 ps fast, against +48.7 / +5.6 ps before) and of the ECO top

@@ -778,6 +778,30 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Synchronous core reset
+   * - 64
+     - d5d7f09
+     - grade partition
+     - sign-off, whole, ``--record``
+     - 
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 65
+     - d5d7f09
+     - grade top, reset ECO
+     - sign-off, whole (stopped after slack)
+     - -221.7 (``rst_n`` to ``rpt_ready[13]``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Synchronous core reset
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

@@ -207,9 +207,15 @@ sign-off runs recorded with `--record` on the layouts of commit d5d7f09:
 | `bet_top` | PASS, 29 checks | +53.2 / +5.9 ps | +99.8 ps | 1.242 / 1.638%; sums 1.528 / 2.032% |
 | `bet_part_eco` | PASS, 29 checks | +25.7 / +6.2 ps | | 0.287 / 0.396% |
 | `bet_top_eco` | PASS, 30 checks | +31.6 / +6.6 ps | +83.7 ps | 1.244 / 1.639%; sums 1.530 / 2.036% |
-The grade, compact, spare and metal-only tops and their partitions were not
-signed off in this round. The grade and compact tops were laid out with the
-reset ECO (0 router markers, `rst_n` paths met in the flow's own timing),
+| `bet_part_900` | PASS, 28 checks | | | |
+| `bet_top_900` | FAIL (slack; run stopped after it) | | -221.7 ps (`rpt_ready[13]`) | |
+The grade top misses the budget after the ECO: the port gates there are
+NOR2x1 cells by the ready registers in the spine, 140 um below the route
+along the north strip, each with a chain of three buffers back up to its pin
+that the ECO leaves as built, and sign-off reads 221.7 ps
+short at SS where the ECO's own timing had read the path met. The compact,
+spare and metal-only tops and their partitions were not signed off in this
+round. The compact top was laid out with the reset ECO (0 router markers),
 the spare top was built on the ECO'd top, and the metal-only top does not
 build (below). Flat timing of the ECO'd `bet_top`: setup +24.2 ps slow, hold
 +5.6 ps fast, insertion 567.6 / 431.1 / 359.7 ps, skew 36.6 / 22.6 / 24.8 ps
@@ -351,12 +357,16 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- Not signed off since the reset ECO: `bet_part_900` and `bet_top_900`,
-  `bet_part_compact` and `bet_top_compact`, `bet_part_spare` and
-  `bet_top_spare`, `bet_part_meco` and `bet_top_meco`. The grade, compact and
-  spare tops are laid out with the ECO; their last sign-offs (release 1.3)
-  were of the layouts before it, and against constraints that bounded
-  `rst_n` as an asynchronous pin.
+- `bet_top_900` fails sign-off's slack after the reset ECO: `rst_n` to
+  `rpt_ready[13]` -221.7 ps at SS (8 of 135 port endpoints miss), through
+  the as-built NOR2x1 port gates and their buffer chains; its flat timing
+  reads -294.6 ps on the same path. The ECO does not yet rebuild the gates'
+  output side.
+- Not signed off since the reset ECO: `bet_part_compact` and
+  `bet_top_compact`, `bet_part_spare` and `bet_top_spare`, `bet_part_meco`
+  and `bet_top_meco`. The compact and spare tops are laid out with the ECO;
+  their last sign-offs (release 1.3) were of the layouts before it, against
+  constraints that bounded `rst_n` as an asynchronous pin.
 - The layout constraints still bound `rst_n` as an asynchronous pin
   (`layout_reset_bounds`), as the layouts were built, so the flow's own
   timing before the reset ECO does not see its budget.
