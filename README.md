@@ -207,13 +207,13 @@ sign-off runs recorded with `--record` on the layouts of commit d5d7f09:
 | `bet_top` | PASS, 29 checks | +53.2 / +5.9 ps | +99.8 ps | 1.242 / 1.638%; sums 1.528 / 2.032% |
 | `bet_part_eco` | PASS, 29 checks | +25.7 / +6.2 ps | | 0.287 / 0.396% |
 | `bet_top_eco` | PASS, 30 checks | +31.6 / +6.6 ps | +83.7 ps | 1.244 / 1.639%; sums 1.530 / 2.036% |
-| `bet_part_900` | PASS, 28 checks | | | |
+| `bet_part_900` | PASS, 28 checks | +71.6 / +7.9 ps | | 0.318 / 0.448% |
 | `bet_top_900` | FAIL (slack; run stopped after it) | | -221.7 ps (`rpt_ready[13]`) | |
+
 The grade top misses the budget after the ECO: the port gates there are
 NOR2x1 cells by the ready registers in the spine, 140 um below the route
 along the north strip, each with a chain of three buffers back up to its pin
-that the ECO leaves as built, and sign-off reads 221.7 ps
-short at SS where the ECO's own timing had read the path met. The compact,
+that the ECO leaves as built, and sign-off reads 221.7 ps short at SS where the ECO's own timing had read the path met. The compact,
 spare and metal-only tops and their partitions were not signed off in this
 round. The compact top was laid out with the reset ECO (0 router markers),
 the spare top was built on the ECO'd top, and the metal-only top does not
