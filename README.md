@@ -387,9 +387,10 @@ Open and known weaknesses:
 - The project's equivalence checker gives no verdict on the top, patched or
   not; the top's patch rests on the project's own miter and on sign-off's
   equiv and rtl checks.
-- One spare output of the top (`spare_11_xnor2_0/Y`) found no clear point
-  for its via and has none; the mapping and the patch generator leave it
-  out (run record "Spare base").
+- In release 1.3's spare top one spare output (`spare_11_xnor2_0/Y`) found
+  no clear point for its via and has none; the mapping and the patch
+  generator leave it out (run record "Spare base"). The spare top built on
+  the reset ECO lists no such spare; it was not signed off.
 - The spare top keeps 24 pairs of one net's V1 vias closer than 59 nm on one
   track, after 3,821 were spread.
 - The top's patch generator lists two new nets beyond their driver's
