@@ -66,6 +66,10 @@ Each trial ran ``.ci/run`` in a fresh clone with an empty environment
      - nothing else running, load 1.61 at the start
      - 31 of 31 parts passed, rc 0
      - 1,040 s
+   * - 510093a, twelve levels (reset ECO, reset-port bench in ``ci-tests``)
+     - nothing else running, an empty HOME
+     - 31 of 31 parts passed, rc 0
+     - 1,023 s
 
 On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 856 s``) the parts took::
