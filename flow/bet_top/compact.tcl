@@ -37,3 +37,10 @@ set m9_bump_offsets {-6.0 0.0 6.0}
 # jog of its own across a pin can widen the metal over the cell's V0, which
 # the layout deck flags and the technology LEF does not describe
 set route_bottom_layer M2
+
+# reset route
+# the report port gates sit in the spine, each with a chain of buffers up to
+# its pin, and through them the reset path from rst_n missed its budget by
+# some 60 ps in the reset ECO's own timing, so the ECO moves the gates beside
+# the pins
+set reset_gates_to_pins 1

@@ -47,3 +47,9 @@ set leaf_advance 15
 # the router ran an M1 wire along the A1 pin of _45448_ (AO21x1), and the
 # layout deck flagged the V0 under it (V0.M1.AUX.3 at 160.79 156.74)
 set reroute_nets {_21675_}
+
+# reset route
+# synthesis placed the report port gates in the spine, each with a chain of
+# buffers up to its pin, and through them the reset path from rst_n missed
+# its budget by some 220 ps, so the reset ECO moves the gates beside the pins
+set reset_gates_to_pins 1

@@ -45,6 +45,7 @@ report_reset_paths
 set reset_repeater BUFx16f_ASAP7_75t_L
 set reset_tap BUFx2_ASAP7_75t_L
 set reset_inverter INVx8_ASAP7_75t_L
+set reset_tap_inverter INVx2_ASAP7_75t_L
 set reset_delay BUFx2_ASAP7_75t_R
 set reset_step 150.0
 set reset_layers M6-M7
@@ -111,7 +112,8 @@ set reset_removed {}
 set loads [reset_loads $reset_net]
 
 # synthesis may hand the port gates the inverted reset through one inverter on
-# the net, and the route then starts from that inverter
+# the net; the port buffer then becomes that inverter, so the route starts at
+# the port one stage sooner, and the synchronizer's branch inverts back
 set route_net $reset_net
 set inverter ""
 set route_loads {}
@@ -129,9 +131,8 @@ foreach iterm $loads {
   }
 }
 if {$inverter ne ""} {
-  set route_net [[$inverter findITerm Y] getNet]
-  $inverter swapMaster [[ord::get_db] findMaster $reset_inverter]
-  lassign [box_centre [$inverter getBBox]] start_x start_y
+  $reset_buffer swapMaster [[ord::get_db] findMaster $reset_inverter]
+  lappend reset_removed $inverter
   set loads [lmap iterm $loads {expr {[$iterm getInst] eq $inverter ? [continue] : $iterm}}]
 }
 foreach iterm [concat $loads $route_loads] {
@@ -160,7 +161,13 @@ set count [expr {max(1, int(ceil($total / $reset_step - 1e-6)))}]
 set nodes [list [list $route_net $start_x $start_y]]
 set net $route_net
 set repeaters {}
-for {set index 1} {$index <= $count} {incr index} {
+# with the port gates beside their pins along the route, the route is cut
+# into equal segments, the root driving the first and each repeater the next,
+# and a gate takes the segment that passes it; else a repeater stands at the
+# end of each segment and a load takes the nearest node
+set gates_at_pins [expr {[info exists reset_gates_to_pins] && $reset_gates_to_pins}]
+set last [expr {$gates_at_pins ? $count - 1 : $count}]
+for {set index 1} {$index <= $last} {incr index} {
   set along [expr {$total * $index / $count}]
   set piece 0
   foreach length $lengths {
@@ -198,12 +205,9 @@ foreach iterm $loads {
 }
 if {$inverter eq ""} {
   set route_loads $port_loads
-} else {
-  foreach iterm $port_loads {
-    $iterm connect $reset_net
-  }
+  set port_loads {}
 }
-set sync_tap [odb::dbInst_create $block [[ord::get_db] findMaster $reset_tap] reset_route_sync]
+set sync_tap [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$inverter eq "" ? $reset_tap : $reset_tap_inverter}]] reset_route_sync]
 set sync_net [odb::dbNet_create $block reset_route_sync_net]
 # with the reset itself on the route, the branch leaves after the first
 # repeater, whose delay its hold needs beside the port
@@ -220,13 +224,159 @@ if {$inverter ne ""} {
   lassign [box_centre [$reset_buffer getBBox]] sync_x sync_y
 }
 place_near $sync_tap $sync_x $sync_y
-foreach iterm $sync_loads {
+foreach iterm [concat $sync_loads $port_loads] {
   $iterm connect $sync_net
 }
 
-# each other load takes the nearest node
+# port gates by their pins
+# where a port gate sits in the spine with a chain of buffers up to its pin,
+# the gate goes beside the pin and the chain carries its data input instead,
+# so that the reset reaches the pin from the route through one gate; the
+# levels whose reset paths miss their budget through those chains set
+# reset_gates_to_pins
+proc port_chain {inst} {
+  # the buffers and inverters from the gate's output to an output port, each
+  # with one load, and the port; "" where the output goes anywhere else
+  set chain {}
+  set net [[$inst findITerm Y] getNet]
+  while {1} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] == 1 && $sinks eq ""} {
+      return [list $chain [lindex $bterms 0]]
+    }
+    if {$bterms ne "" || [llength $sinks] != 1} {
+      return ""
+    }
+    set next [[lindex $sinks 0] getInst]
+    set master [[$next getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+# the next size up of a cell in its own flavour, outside the cells not to use
+proc next_size {master} {
+  if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base size suffix flavour]} {
+    return $master
+  }
+  set best $master
+  set best_size inf
+  set size [string map {p .} $size]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${base}x(\[0-9p\]+)${suffix}_ASAP7_75t_${flavour}\$" $name -> other]} {
+        continue
+      }
+      set other [string map {p .} $other]
+      if {$other <= $size || $other >= $best_size} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set best $name
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+set moved_gates {}
+set rewired_nets {}
+if {$gates_at_pins} {
+  foreach iterm $route_loads {
+    set gate [$iterm getInst]
+    set found [port_chain $gate]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found chain bterm
+    set inverters 0
+    foreach inst $chain {
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        incr inverters
+      }
+    }
+    set data {}
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && $input ne $iterm} {
+        lappend data $input
+      }
+    }
+    if {$inverters % 2 || [llength $data] != 1} {
+      continue
+    }
+    set data [lindex $data 0]
+    set output [$gate findITerm Y]
+    set port_net [$bterm getNet]
+    if {$chain ne ""} {
+      set data_net [$data getNet]
+      set gate_net [$output getNet]
+      set first_input ""
+      foreach input [[lindex $chain 0] getITerms] {
+        if {[$input isInputSignal]} {
+          set first_input $input
+        }
+      }
+      set last_output [[lindex $chain end] findITerm Y]
+      $data disconnect
+      $output disconnect
+      $first_input disconnect
+      $first_input connect $data_net
+      $last_output disconnect
+      $last_output connect $gate_net
+      $data connect $gate_net
+      $output connect $port_net
+      lappend rewired_nets $data_net
+    }
+    lassign [box_centre [$bterm getBBox]] pin_x pin_y
+    $gate swapMaster [[ord::get_db] findMaster [next_size [[$gate getMaster] getName]]]
+    place_near $gate $pin_x $pin_y
+    lappend moved_gates [$gate getName]
+    puts [format "reset eco: port gate %s to %s (%.1f, %.1f) past %d buffers, %s" [$gate getName] \
+      [$bterm getName] $pin_x $pin_y [llength $chain] [[$gate getMaster] getName]]
+  }
+}
+
+# the distance along the route of the point on it nearest to x y
+proc along_route {points x y} {
+  set best ""
+  set offset 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set share [expr {$length > 0 ? (($x - $x0) * ($x1 - $x0) + ($y - $y0) * ($y1 - $y0)) / ($length * $length) : 0.0}]
+    set share [expr {min(1.0, max(0.0, $share))}]
+    set distance [expr {abs($x0 + $share * ($x1 - $x0) - $x) + abs($y0 + $share * ($y1 - $y0) - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set along [expr {$offset + $share * $length}]
+    }
+    set offset [expr {$offset + $length}]
+  }
+  return $along
+}
+
+# each other load takes the segment that passes it, or the nearest node
 foreach iterm $route_loads {
   lassign [box_centre [[$iterm getInst] getBBox]] x y
+  if {$gates_at_pins} {
+    set segment [expr {min($count - 1, int([along_route $points $x $y] * $count / $total))}]
+    $iterm connect [lindex $nodes $segment 0]
+    continue
+  }
   set best ""
   foreach node $nodes {
     lassign $node node_net node_x node_y
@@ -241,7 +391,7 @@ foreach iterm $route_loads {
 
 
 # later repair would cut the route's nets with repeaters of its own
-set_dont_touch [concat [list [$reset_buffer getName]] [expr {$inverter eq "" ? {} : [$inverter getName]}] $repeaters]
+set_dont_touch [concat [list [$reset_buffer getName]] $repeaters]
 set reset_nets [lmap node $nodes {[lindex $node 0] getName}]
 set_dont_touch [get_nets [concat [list [[[$block findBTerm rst_n] getNet] getName]] $reset_nets]]
 keep_on_layers $reset_layers $reset_nets
@@ -249,10 +399,18 @@ puts [format "reset eco: %d repeaters over %.1f um for %d loads, %d at the synch
   [llength $repeaters] $total [llength $route_loads] [llength $sync_loads] [llength $reset_removed]]
 
 # routes of the changed nets
+# the port gates that moved keep their places only once legalized, and the
+# nets that lost a gate to a chain of buffers are routed again as well
 proc route_changed {frozen_places reports name} {
-  legalize_changed $frozen_places
+  legalize_changed [dict remove $frozen_places {*}$::moved_gates]
   report_changes $frozen_places
   set nets [touched_nets $frozen_places]
+  foreach net $::rewired_nets {
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set ::rewired_nets {}
   puts "reset eco route: [llength $nets] nets"
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -301,7 +459,7 @@ if {$inverter ne ""} {
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     place_near $inst $sync_x [expr {$sync_y - (20 + 2 * $hold_buffers) * $row_height}]
-    legalize_changed $placed_places
+    legalize_changed [dict remove $placed_places {*}$moved_gates]
     estimate_parasitics -placement
     puts [format "reset eco: %d delay buffers, stage hold slack %.1f ps on estimates" $hold_buffers \
       [stage_hold_slack $stage_pin $timing_corners]]
