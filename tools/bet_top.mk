@@ -53,7 +53,7 @@ $(BET_TOP_BUILD)/4_cts.odb: $(BET_TOP_BUILD)/3_place.odb flow/bet_top/clock.tcl 
 $(BET_TOP_BUILD)/5_route.odb: $(BET_TOP_BUILD)/4_cts.odb flow/bet_top/route.tcl tools/layout_hooks.tcl
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/route.tcl > $(BET_TOP_LOGS)/5_route.log 2>&1
 
-$(BET_TOP_BUILD)/5_2_reset.odb: $(BET_TOP_BUILD)/5_route.odb flow/bet_top/reset_eco.tcl flow/bet_top/placing.tcl tools/layout_hooks.tcl $(BET_TOP_SDC)
+$(BET_TOP_BUILD)/5_2_reset.odb: $(BET_TOP_BUILD)/5_route.odb flow/bet_top/reset_eco.tcl flow/bet_top/placing.tcl tools/layout_hooks.tcl $(BET_TOP_SDC) $(BET_TOP_SETUP)
 	$(BET_TOP_ENV) $(BET_TOP_LAYOUT) flow/bet_top/reset_eco.tcl > $(BET_TOP_LOGS)/5_2_reset.log 2>&1
 
 $(BET_TOP_BUILD)/6_final.odb: $(BET_TOP_BUILD)/5_2_reset.odb flow/bet_top/final.tcl flow/lib/stream_gds.py tools/layout_hooks.tcl
