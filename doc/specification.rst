@@ -79,10 +79,16 @@ the south-west corner to ``rpt_ready[15]`` at the north-east one is about
 670 um, and the 1,250 ps period leaves it 552 ps inside after the port
 budgets and the uncertainty (413 ps at the grade's 1,111 ps). The top's
 ``rst_n`` tree is therefore built after routing, by a reset ECO, with
-BUFx16f repeaters every 150 um up the west strip and along the north strip
-on M6 and M7. The synchronizer's first stage sits in the west strip, where
-its clock leaf is later than the mean arrival that the budget counts from,
-so its input takes delay buffers until its hold slack reaches 5 ps.
+BUFx16f repeaters every 150 um or less up the west strip and along the north
+strip on M6 and M7. Where synthesis left the port gates by the ready
+registers in the spine, with chains of buffers up to the pins (the grade and
+the compact top), the ECO moves each gate beside its pin, lets the chain
+carry the gate's data input instead, and feeds the gate from the segment of
+the route that passes it; where synthesis inverted the reset for the gates
+(the grade), the port buffer becomes the inverter. The synchronizer's first
+stage sits in the west strip, where its clock leaf is later than the mean
+arrival that the budget counts from, so its input takes delay buffers until
+its hold slack reaches 5 ps.
 
 Partition
 ---------

@@ -230,8 +230,9 @@ foreach iterm [concat $sync_loads $port_loads] {
 
 # port gates by their pins
 # where a port gate sits in the spine with a chain of buffers up to its pin,
-# the gate goes beside the pin and the chain carries its data input instead,
-# so that the reset reaches the pin from the route through one gate; the
+# the gate goes beside the chain's last buffer, which stays the port's, and
+# the rest of the chain carries the gate's data input instead, so that the
+# reset reaches the pin from the route through one gate and a buffer; the
 # levels whose reset paths miss their budget through those chains set
 # reset_gates_to_pins
 proc port_chain {inst} {
@@ -262,38 +263,6 @@ proc port_chain {inst} {
     set net [[$next findITerm Y] getNet]
   }
 }
-# the next size up of a cell in its own flavour, outside the cells not to use
-proc next_size {master} {
-  if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base size suffix flavour]} {
-    return $master
-  }
-  set best $master
-  set best_size inf
-  set size [string map {p .} $size]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {![regexp "^${base}x(\[0-9p\]+)${suffix}_ASAP7_75t_${flavour}\$" $name -> other]} {
-        continue
-      }
-      set other [string map {p .} $other]
-      if {$other <= $size || $other >= $best_size} {
-        continue
-      }
-      set barred 0
-      foreach pattern $::dont_use {
-        if {[string match $pattern $name]} {
-          set barred 1
-        }
-      }
-      if {!$barred} {
-        set best $name
-        set best_size $other
-      }
-    }
-  }
-  return $best
-}
 set moved_gates {}
 set rewired_nets {}
 if {$gates_at_pins} {
@@ -303,7 +272,14 @@ if {$gates_at_pins} {
     if {$found eq ""} {
       continue
     }
+    # the chain's last buffer stays the port's buffer, and the gate goes
+    # beside it; the rest of the chain must pass its input unchanged
     lassign $found chain bterm
+    set port_buffer [lindex $chain end]
+    if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+      continue
+    }
+    set chain [lrange $chain 0 end-1]
     set inverters 0
     foreach inst $chain {
       if {[string match INV* [[$inst getMaster] getName]]} {
@@ -320,34 +296,30 @@ if {$gates_at_pins} {
       continue
     }
     set data [lindex $data 0]
-    set output [$gate findITerm Y]
-    set port_net [$bterm getNet]
     if {$chain ne ""} {
       set data_net [$data getNet]
-      set gate_net [$output getNet]
+      set gate_net [[$gate findITerm Y] getNet]
       set first_input ""
       foreach input [[lindex $chain 0] getITerms] {
         if {[$input isInputSignal]} {
           set first_input $input
         }
       }
-      set last_output [[lindex $chain end] findITerm Y]
+      set buffer_input [$port_buffer findITerm A]
+      set chain_net [$buffer_input getNet]
       $data disconnect
-      $output disconnect
       $first_input disconnect
       $first_input connect $data_net
-      $last_output disconnect
-      $last_output connect $gate_net
-      $data connect $gate_net
-      $output connect $port_net
+      $buffer_input disconnect
+      $buffer_input connect $gate_net
+      $data connect $chain_net
       lappend rewired_nets $data_net
     }
-    lassign [box_centre [$bterm getBBox]] pin_x pin_y
-    $gate swapMaster [[ord::get_db] findMaster [next_size [[$gate getMaster] getName]]]
-    place_near $gate $pin_x $pin_y
+    lassign [box_centre [$port_buffer getBBox]] buffer_x buffer_y
+    place_near $gate $buffer_x $buffer_y
     lappend moved_gates [$gate getName]
-    puts [format "reset eco: port gate %s to %s (%.1f, %.1f) past %d buffers, %s" [$gate getName] \
-      [$bterm getName] $pin_x $pin_y [llength $chain] [[$gate getMaster] getName]]
+    puts [format "reset eco: port gate %s beside the buffer of %s at (%.1f, %.1f) past %d buffers, %s" [$gate getName] \
+      [$bterm getName] $buffer_x $buffer_y [llength $chain] [[$gate getMaster] getName]]
   }
 }
 
@@ -395,6 +367,15 @@ set_dont_touch [concat [list [$reset_buffer getName]] $repeaters]
 set reset_nets [lmap node $nodes {[lindex $node 0] getName}]
 set_dont_touch [get_nets [concat [list [[[$block findBTerm rst_n] getNet] getName]] $reset_nets]]
 keep_on_layers $reset_layers $reset_nets
+# where the gates sit along the route, its wires are twice as wide and as far
+# apart on M6 and M7, which halves their resistance, since the stages' wires
+# and the slew they leave at each repeater set the path to the far pins
+if {$gates_at_pins} {
+  create_ndr -name reset_route_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
+  foreach name $reset_nets {
+    assign_ndr -ndr reset_route_wide -net $name
+  }
+}
 puts [format "reset eco: %d repeaters over %.1f um for %d loads, %d at the synchronizer, %d cells of the old tree removed" \
   [llength $repeaters] $total [llength $route_loads] [llength $sync_loads] [llength $reset_removed]]
 
