@@ -37,7 +37,7 @@ puts "held as special nets: [hold_as_special $changed]"
 # the pin's new net before the route, so M1 and V1 stay as they were
 set vias [read_pin_vias $meco_dir/pin_vias.txt]
 puts "base V1 vias laid into [draw_pin_vias $vias] changed nets"
-set blockages [block_other_access $vias]
+set blockages [block_pin_access $vias]
 puts "V1 blockages round the touched pins: [llength $blockages]"
 set cells_before [inst_signature]
 

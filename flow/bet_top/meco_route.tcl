@@ -53,7 +53,7 @@ global_route -allow_congestion -verbose
 # the pin's new net before the detailed route, so M1 and V1 stay as they were
 set vias [read_pin_vias $meco_dir/pin_vias.txt]
 puts "base V1 vias laid into [draw_pin_vias $vias] changed nets"
-set blockages [block_other_access $vias]
+set blockages [block_pin_access $vias]
 puts "V1 blockages round the touched pins: [llength $blockages]"
 
 # a base net that the patch left with its driver alone keeps the driver's
@@ -293,6 +293,70 @@ if {[llength $alone]} {
   detailed_route -check_only -output_drc $reports/5_route_alone.rpt
   if {[route_markers $reports/5_route_alone.rpt]} {
     error "[route_markers $reports/5_route_alone.rpt] router markers with the lone drivers' vias drawn again"
+  }
+  lassign [compare_pin_vias $vias $changed] gone new
+}
+
+# a pin that the base entered with two V1 cuts (spare group 17's tie-low
+# output) keeps both: the router lands the pin's net on one of the pair and
+# drops the other, which is drawn again at the end of an M2 wire that runs
+# along its track from the nearest M2 of the net there; the router then
+# checks it (a via with a patch of its own reads as a dead end on M1)
+proc extend_to_via {net x y} {
+  set tech [ord::get_db_tech]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  set best {}
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
+      continue
+    }
+    if {[$shape yMin] > $y || [$shape yMax] < $y || [$shape yMax] - [$shape yMin] > [$shape xMax] - [$shape xMin]} {
+      continue
+    }
+    set half [expr {([$shape yMax] - [$shape yMin]) / 2}]
+    set end [expr {$x < [$shape xMin] ? [$shape xMin] + $half : [$shape xMax] - $half}]
+    if {![llength $best] || abs($end - $x) < abs([lindex $best 0] - $x)} {
+      set best [list $end]
+    }
+  }
+  if {![llength $best]} {
+    error "[$net getName]: no M2 of its own on the track of its base via at $x $y"
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [$tech findLayer M2] ROUTED
+  $encoder addPoint [lindex $best 0] $y
+  $encoder addPoint $x $y
+  $encoder addTechVia [$tech findVia VIA12]
+  $encoder end
+  expr {abs([lindex $best 0] - $x)}
+}
+set twins {}
+foreach item $vias {
+  lassign $item instance pin x y
+  if {"$x $y" ni $gone} {
+    continue
+  }
+  foreach other $vias {
+    lassign $other other_instance other_pin other_x other_y
+    if {$other_instance eq $instance && $other_pin eq $pin && "$other_x $other_y" ni [list "$x $y" {*}$gone]} {
+      lappend twins [list $instance $pin $x $y]
+      break
+    }
+  }
+}
+if {[llength $twins]} {
+  foreach item $twins {
+    lassign $item instance pin x y
+    set net [[[find_inst $instance] findITerm $pin] getNet]
+    set length [extend_to_via $net $x $y]
+    puts "  $instance/$pin, on [$net getName]: its second base via drawn again at the end of $length nm of M2 along its track"
+  }
+  detailed_route -check_only -output_drc $reports/5_route_twins.rpt
+  if {[route_markers $reports/5_route_twins.rpt]} {
+    error "[route_markers $reports/5_route_twins.rpt] router markers with the pins' second base vias drawn again"
   }
   lassign [compare_pin_vias $vias $changed] gone new
 }

@@ -1423,3 +1423,32 @@ proc present_nets {names} {
   set block [ord::get_db_block]
   lmap name $names {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}
 }
+
+# V1 blockages over every touched pin but for a hole at each of the base's
+# vias into it, as the spare routes block their pins; a pin that the base
+# entered twice (a tie-low output with two V1 cuts) keeps both holes, where
+# a blockage for each via alone would cover the other one
+proc block_pin_access {vias} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer V1]
+  set half [expr {9 + 18}]
+  set holes {}
+  foreach item $vias {
+    lassign $item instance pin x y
+    dict lappend holes [list $instance $pin] [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+  }
+  set blockages {}
+  dict for {key pin_holes} $holes {
+    lassign $key instance pin
+    foreach box [pin_boxes [[$block findInst $instance] findITerm $pin]] {
+      set pieces [list $box]
+      foreach hole $pin_holes {
+        set pieces [concat {*}[lmap piece $pieces {box_minus $piece $hole}]]
+      }
+      foreach piece $pieces {
+        lappend blockages [odb::dbObstruction_create $block $layer {*}$piece]
+      }
+    }
+  }
+  return $blockages
+}
