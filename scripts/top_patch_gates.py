@@ -35,8 +35,11 @@ CROWDED = {"spare_14_buffer_1", "spare_14_buffer_2"}
 CHAIN_ONLY = ("spare_15_",)
 
 # Spares at which the metal-only route left markers on every mapping of the
-# generated forms that used them, which the flow then mapped again without
-ROUTE_AVOID = {"spare_20_oa22_0", "spare_20_aoi22_0", "spare_20_inverter_0", "spare_12_xnor2_0"}
+# generated forms that used them, which the flow then mapped again without;
+# on the spare base of the reset ECO the router found the output of
+# spare_16_buffer_0 walled in by held wires
+ROUTE_AVOID = {"spare_20_oa22_0", "spare_20_aoi22_0", "spare_20_inverter_0", "spare_12_xnor2_0",
+               "spare_16_buffer_0"}
 
 # an alternative form of a cell (a NOR2 as an AOI22 with paired inputs) is
 # taken only when it stands this much nearer than the nearest spare of the
@@ -541,13 +544,14 @@ def main():
     say("# read-back's loads (the read multiplexer, the write's hold term, the DUMP")
     say("# test). A repeater is the nearest free buffer or inverter, the last of each")
     say("# run chosen so that the run inverts an even number of times. The copies,")
-    say("# which the scan reads, take their spares early; the repeaters take theirs last.")
+    say("# which the scan reads, take their spares early, each a strong buffer, since it")
+    say("# drives its run's first stretch; the repeaters take theirs last.")
     west_loads = (60.0, 148.0)
     for k in range(8):
         gx, gy = group_xy(flop_group[k])
         out = "mask_n_%d" % k
         patch.priority = -1
-        cell("buffer", "eco_mask_copy_%d" % k, [("A", n[k]), ("Y", out)], (gx, gy), "prefer")
+        cell("buffer", "eco_mask_copy_%d" % k, [("A", n[k]), ("Y", out)], (gx, gy), "strong")
         patch.priority = 2
         patch.chain("eco_mask_copy_repeat_%d" % k, "eco_mask_copy_%d" % k, out, west_loads, mw[k], first=1.0)
         patch.priority = 2
