@@ -41,6 +41,12 @@ CHAIN_ONLY = ("spare_15_",)
 ROUTE_AVOID = {"spare_20_oa22_0", "spare_20_aoi22_0", "spare_20_inverter_0", "spare_12_xnor2_0",
                "spare_16_buffer_0"}
 
+# Cells that keep the spare named here, which no other cell may take: the
+# repeater of clear_below_4 on the path from the mask flops to the select
+# registers, which on group 19's buffer left that path 49.5 ps short in the
+# flat timing of the metal-only top built on the reset ECO's spare base
+PINNED = {"eco_clear_below_4_repeat": "spare_18_buffer_0"}
+
 # an alternative form of a cell (a NOR2 as an AOI22 with paired inputs) is
 # taken only when it stands this much nearer than the nearest spare of the
 # cell's own kind, since paired inputs load the nets that they read twice
@@ -89,7 +95,7 @@ class Patch:
     def nearest(self, kind, target, drive):
         best = None
         for name, (master, x, y) in self.spares.items():
-            if name in self.used or self.kind_of(name) != kind or name.startswith(CHAIN_ONLY):
+            if name in self.used or self.kind_of(name) != kind or name.startswith(CHAIN_ONLY) or name in PINNED.values():
                 continue
             penalty = 0.0
             if drive == "strong" and not master.startswith(STRONG):
@@ -194,7 +200,8 @@ class Patch:
             best = None
             for name, (cmaster, x, y) in self.spares.items():
                 kind = KINDS[cmaster.split("_ASAP7")[0]]
-                if name in self.used or kind not in DRIVERS or (cmaster.startswith("INVx1") and not weakest):
+                if name in self.used or kind not in DRIVERS or (cmaster.startswith("INVx1") and not weakest) \
+                        or name in PINNED.values():
                     continue
                 step = abs(x - point[0]) + abs(y - point[1])
                 # an OA22 repeater loads its driver with two input pins
@@ -254,6 +261,15 @@ class Patch:
                 placed[name] = self.spares[spare][1:]
                 masters[name] = self.spares[spare][0]
                 self.lines[index] = "cell %s %s %s at=%s" % (chosen, name, " ".join("%s=%s" % kv for kv in pins), spare)
+                continue
+            if name in PINNED:
+                spare = PINNED[name]
+                if spare in self.used or self.kind_of(spare) != kind:
+                    sys.exit("%s cannot take its pinned spare %s" % (name, spare))
+                self.used.add(spare)
+                placed[name] = self.spares[spare][1:]
+                masters[name] = self.spares[spare][0]
+                self.lines[index] = "cell %s %s %s at=%s" % (kind, name, " ".join("%s=%s" % kv for kv in pins), spare)
                 continue
             best = None
             for number, (alt_kind, alt_pins) in enumerate(self.alternatives(kind, pins)):
