@@ -78,6 +78,7 @@ proc port_reference {clock} {
   }]] 0 1]
   puts [format "flat: port reference of %s at %s, nearest the mean %.1f ps of %d top registers" \
     $clock $nearest $mean [llength $times]]
+  set ::reference_pins($clock) $nearest
   return [list -clock $clock -reference_pin [get_pins $nearest]]
 }
 set ::clock_tree_built 1
@@ -101,6 +102,62 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
+
+# a path from an input port to an output port counts both its budgets from
+# one clock edge at the reference register, as sign-off reads it, but the
+# derates above take that register's arrival late at launch and early at
+# capture (early and late for hold), so each such path gets the spread
+# between the two back; the worst endpoints are read, and those beyond the
+# list are no worse than its last
+proc reference_spread {clock} {
+  set pin [get_pins $::reference_pins($clock)]
+  expr {1e-12 * ([get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise])}
+}
+proc port_to_port {end} {
+  expr {[llength [get_ports -quiet [get_full_name [get_property $end startpoint]]]] &&
+    [llength [get_ports -quiet [get_full_name [get_property $end endpoint]]]]}
+}
+proc reference_corrected {delay worst tns} {
+  set count 400
+  set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set corrected 0
+  set spread 0
+  set listed_worst inf
+  set listed_tns 0.0
+  foreach end $ends {
+    set slack [$end slack]
+    if {[port_to_port $end]} {
+      set clock [get_name [get_property $end endpoint_clock]]
+      set back [reference_spread $clock]
+      set spread [expr {max($spread, $back)}]
+      set slack [expr {$slack + $back}]
+      incr corrected
+    }
+    set listed_worst [expr {min($listed_worst, $slack)}]
+    set listed_tns [expr {$listed_tns + min(0.0, $slack)}]
+  }
+  if {!$corrected} {
+    return [list $worst $tns 0 0]
+  }
+  set last [expr {[llength $ends] ? [[lindex $ends end] slack] : inf}]
+  if {[llength $ends] >= $count} {
+    set listed_worst [expr {min($listed_worst, $last)}]
+    if {$last < 0} {
+      set listed_tns $tns
+    }
+  }
+  list $listed_worst $listed_tns $corrected $spread
+}
+foreach {delay slack_name tns_name} {max setup_slack setup_tns min hold_slack hold_tns} {
+  lassign [reference_corrected $delay [set $slack_name] [set $tns_name]] worst tns corrected spread
+  if {$corrected} {
+    puts [format "flat: %d %s paths from input to output ports counted from one reference arrival (up to %.1f ps of spread back), worst %.1f ps before, %.1f ps after" \
+      $corrected [expr {$delay eq "max" ? "setup" : "hold"}] [sta::time_sta_ui $spread] \
+      [sta::time_sta_ui [set $slack_name]] [sta::time_sta_ui $worst]]
+  }
+  set $slack_name $worst
+  set $tns_name $tns
+}
 
 # clock insertion at every flop and register file clock pin of clk
 set sinks {}
