@@ -802,6 +802,126 @@ Figures on SRAM paths are estimates (typical-only view).
      - 
      - 
      - Synchronous core reset
+   * - 66
+     - f95b944
+     - grade top, reset ECO with the gates beside the pins
+     - sign-off ``--only slack``, scratch build
+     - +3.3 (``rst_n`` to ``rpt_ready[15]``)
+     - 
+     - +10.5
+     - 
+     - 
+     - 
+     - 
+     - Synchronous core reset
+   * - 67
+     - f95b944
+     - compact top, same
+     - sign-off, whole, ``--record``: FAIL, electrical (17 ports driven by a gate)
+     - +79.7
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 68
+     - 8c8a703
+     - grade top, gates beside the port buffers, wide route
+     - sign-off ``--only slack,electrical``, scratch build
+     - +31.6 (``rst_n`` to ``rpt_ready[14]``)
+     - 0
+     - +10.5
+     - 
+     - 
+     - 
+     - 
+     - Synchronous core reset
+   * - 69
+     - 5a7a466
+     - compact partition
+     - sign-off, whole, ``--record``
+     - +85.6
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 70
+     - 8c8a703
+     - grade top
+     - sign-off, whole, ``--record``
+     - +31.6 (``rst_n`` to ``rpt_ready[14]``)
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 71
+     - 8c8a703
+     - compact top
+     - sign-off, whole, ``--record``
+     - +79.7 (``rst_n`` +195.8)
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 72
+     - 8c8a703
+     - spare partition
+     - sign-off, whole, ``--record``
+     - +26.7
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 73
+     - 8c8a703
+     - spare top
+     - sign-off, whole, ``--record``
+     - +54.5 (``rst_n`` +70.4)
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 74
+     - 619622c
+     - metal-only partition
+     - sign-off, whole, ``--record``
+     - +24.2
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
+   * - 75
+     - 619622c
+     - metal-only top
+     - sign-off, whole, ``--record``
+     - +47.3 (``rst_n`` +69.1)
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 
+     - 
+     - Synchronous core reset
 
 ``runs/signoff.csv`` holds the figures of both levels' whole sign-off runs
 and is written by those runs (``signoff run signoff/NAME.toml --record``),

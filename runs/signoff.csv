@@ -92,33 +92,33 @@ bet_top,synth_cells,30307
 bet_top,timed_endpoints,40167
 bet_top,wire_length_um,456195
 bet_top_900,bench_partition_burst_rate,1
-bet_top_900,cell_area_um2,6491.38
+bet_top_900,cell_area_um2,6492.2
 bet_top_900,core_area_um2,116386
 bet_top_900,die_area_um2,116596
-bet_top_900,excepted_endpoints,6252
-bet_top_900,exceptions,15
-bet_top_900,hold_slack_ns,0.010801
-bet_top_900,max_delays_ns,21.564
+bet_top_900,excepted_endpoints,1004
+bet_top_900,exceptions,11
+bet_top_900,hold_slack_ns,0.010535
+bet_top_900,max_delays_ns,14.722
 bet_top_900,period_ns,1.111
-bet_top_900,power_mw,540.272
-bet_top_900,setup_slack_ns,0.06391
+bet_top_900,power_mw,540.273
+bet_top_900,setup_slack_ns,0.031649
 bet_top_900,synth_cells,30305
-bet_top_900,timed_endpoints,40066
-bet_top_900,wire_length_um,454800
+bet_top_900,timed_endpoints,40065
+bet_top_900,wire_length_um,455168
 bet_top_compact,bench_partition_burst_rate,1
-bet_top_compact,cell_area_um2,6686.42
+bet_top_compact,cell_area_um2,6686.84
 bet_top_compact,core_area_um2,91978.4
 bet_top_compact,die_area_um2,92163.6
-bet_top_compact,excepted_endpoints,6254
-bet_top_compact,exceptions,15
-bet_top_compact,hold_slack_ns,0.009586
-bet_top_compact,max_delays_ns,11.06
+bet_top_compact,excepted_endpoints,1004
+bet_top_compact,exceptions,11
+bet_top_compact,hold_slack_ns,0.009631
+bet_top_compact,max_delays_ns,7.5
 bet_top_compact,period_ns,1.25
-bet_top_compact,power_mw,481.302
-bet_top_compact,setup_slack_ns,0.079626
+bet_top_compact,power_mw,481.301
+bet_top_compact,setup_slack_ns,0.079702
 bet_top_compact,synth_cells,30323
-bet_top_compact,timed_endpoints,40172
-bet_top_compact,wire_length_um,433722
+bet_top_compact,timed_endpoints,40171
+bet_top_compact,wire_length_um,433915
 bet_top_eco,bench_partition_burst_rate,1
 bet_top_eco,cell_area_um2,6509.58
 bet_top_eco,core_area_um2,116386
@@ -134,30 +134,30 @@ bet_top_eco,synth_cells,30307
 bet_top_eco,timed_endpoints,40167
 bet_top_eco,wire_length_um,456202
 bet_top_meco,bench_partition_burst_rate,1
-bet_top_meco,cell_area_um2,6573.54
+bet_top_meco,cell_area_um2,6574.46
 bet_top_meco,core_area_um2,116386
 bet_top_meco,die_area_um2,116596
-bet_top_meco,excepted_endpoints,6314
-bet_top_meco,exceptions,15
-bet_top_meco,hold_slack_ns,0.005117
-bet_top_meco,max_delays_ns,11.06
+bet_top_meco,excepted_endpoints,1036
+bet_top_meco,exceptions,11
+bet_top_meco,hold_slack_ns,0.006042
+bet_top_meco,max_delays_ns,7.5
 bet_top_meco,period_ns,1.25
-bet_top_meco,power_mw,483.239
-bet_top_meco,setup_slack_ns,0.044819
+bet_top_meco,power_mw,483.231
+bet_top_meco,setup_slack_ns,0.047345
 bet_top_meco,synth_cells,30414
-bet_top_meco,timed_endpoints,40243
-bet_top_meco,wire_length_um,469227
+bet_top_meco,timed_endpoints,40235
+bet_top_meco,wire_length_um,469575
 bet_top_spare,bench_partition_burst_rate,1
-bet_top_spare,cell_area_um2,6573.54
+bet_top_spare,cell_area_um2,6574.46
 bet_top_spare,core_area_um2,116386
 bet_top_spare,die_area_um2,116596
-bet_top_spare,excepted_endpoints,6252
-bet_top_spare,exceptions,15
-bet_top_spare,hold_slack_ns,0.004992
-bet_top_spare,max_delays_ns,11.06
+bet_top_spare,excepted_endpoints,1004
+bet_top_spare,exceptions,11
+bet_top_spare,hold_slack_ns,0.005313
+bet_top_spare,max_delays_ns,7.5
 bet_top_spare,period_ns,1.25
-bet_top_spare,power_mw,483.002
-bet_top_spare,setup_slack_ns,0.052006
+bet_top_spare,power_mw,482.995
+bet_top_spare,setup_slack_ns,0.05448
 bet_top_spare,synth_cells,30307
-bet_top_spare,timed_endpoints,40220
-bet_top_spare,wire_length_um,458191
+bet_top_spare,timed_endpoints,40219
+bet_top_spare,wire_length_um,458524

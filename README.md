@@ -196,10 +196,18 @@ budgets, with no exception (interface specification, Resets; integration
 notes, Port timing). The released top layouts missed that by 257 to 428 ps,
 and their first synchronizer stage missed hold by up to 53 ps, so every top
 layout takes a scripted reset ECO between route and final, which builds the
-`rst_n` tree again and pads the synchronizer's input; the ECO, spare and
-metal-only tops are built on the ECO'd `bet_top` (run record "Synchronous
-core reset"). The partitions' layouts and constraints are unchanged. Whole
-sign-off runs recorded with `--record` on the layouts of commit d5d7f09:
+`rst_n` tree again and pads the synchronizer's input. At the grade and the
+compact top, whose port gates synthesis left in the spine with chains of
+buffers up to the pins, the ECO also moves each gate beside its port buffer
+and widens the route's wires; the ECO, spare and metal-only tops are built
+on the ECO'd `bet_top`, whose ECO is unchanged (run record "Synchronous core
+reset"). The partitions' layouts and constraints are unchanged. Whole
+sign-off runs recorded with `--record` in the working build: `bet_part` to
+`bet_part_900` on the layouts of commit d5d7f09, `bet_part_compact` on
+those of 5a7a466 (its layout as released), `bet_top_900`, `bet_top_compact`
+and both spare levels on those of 8c8a703, and both metal-only levels on
+those of 619622c. `bet_top`'s, the ECO top's and the spare top's layouts
+came out byte for byte as at d5d7f09 each time the reset ECO changed:
 
 | Level | Verdict | Setup, SS / hold, FF | `rst_n` to `rpt_ready`, SS | Static IR drop, VDD / VSS |
 |---|---|---|---|---|
@@ -208,27 +216,40 @@ sign-off runs recorded with `--record` on the layouts of commit d5d7f09:
 | `bet_part_eco` | PASS, 29 checks | +25.7 / +6.2 ps | | 0.287 / 0.396% |
 | `bet_top_eco` | PASS, 30 checks | +31.6 / +6.6 ps | +83.7 ps | 1.244 / 1.639%; sums 1.530 / 2.036% |
 | `bet_part_900` | PASS, 28 checks | +71.6 / +7.9 ps | | 0.318 / 0.448% |
-| `bet_top_900` | FAIL (slack; run stopped after it) | | -221.7 ps (`rpt_ready[13]`) | |
+| `bet_top_900` | PASS, 30 checks | +31.6 / +10.5 ps | +31.6 ps | 1.296 / 1.742%; sums 1.615 / 2.189% |
+| `bet_part_compact` | PASS, 28 checks | +85.6 / +7.1 ps | | 0.285 / 0.322% |
+| `bet_top_compact` | PASS, 29 checks | +79.7 / +9.6 ps | +195.8 ps | 1.551 / 1.548%; sums 1.836 / 1.870% |
+| `bet_part_spare` | PASS, 29 checks | +26.7 / +6.3 ps | | 0.287 / 0.397% |
+| `bet_top_spare` | PASS, 30 checks | +54.5 / +5.3 ps | +70.4 ps | 1.239 / 1.644%; sums 1.525 / 2.041% |
+| `bet_part_meco` | PASS, 29 checks | +24.2 / +6.3 ps | | 0.287 / 0.397% |
+| `bet_top_meco` | PASS, 30 checks | +47.3 / +6.0 ps | +69.1 ps | 1.239 / 1.645%; sums 1.526 / 2.042% |
 
-The grade top misses the budget after the ECO: the port gates there are
-NOR2x1 cells by the ready registers in the spine, 140 um below the route
-along the north strip, each with a chain of three buffers back up to its pin
-that the ECO leaves as built, and sign-off reads 221.7 ps short at SS where the ECO's own timing had read the path met. The compact,
-spare and metal-only tops and their partitions were not signed off in this
-round. The compact top was laid out with the reset ECO (0 router markers),
-the spare top was built on the ECO'd top, and the metal-only top does not
-build (below). Flat timing of the ECO'd `bet_top`: setup +24.2 ps slow, hold
-+5.6 ps fast, insertion 567.6 / 431.1 / 359.7 ps, skew 36.6 / 22.6 / 24.8 ps
-(`make bet_top-flat`); of the ECO top: +7.1 / +6.2 ps, insertion 576.9 /
-439.2 / 365.7 ps, skew 36.2 / 23.3 / 25.4 ps (`make eco-flat`). Scan shift
-(19 chains, 0 bits wrong), the four-state reset on the netlists, the SLVT,
-channel and IR-split checks pass at `bet_top`.
+The own checks on these layouts pass: flat timing of both levels (setup at
+the slow corner / hold at the fast one, and clock insertion at the slow,
+typical and fast corners) at `bet_top` +48.7 / +5.6 ps, 567.6 / 431.1 /
+359.7 ps; the ECO top +25.3 / +6.2 ps, 576.9 / 439.2 / 365.7 ps; the grade
++31.6 / +7.8 ps, 566.1 / 435.3 / 363.8 ps; the compact top +77.3 / +7.5 ps,
+535.9 / 404.8 / 335.9 ps; the spare top +26.6 / +5.2 ps, 582.3 / 443.7 /
+370.4 ps; the metal-only top +20.8 / +5.5 ps, 585.8 / 446.2 / 371.9 ps
+(skew 21.8 to 39.4 ps), both modes, with the flat script of commit 2be662b,
+which counts a path from an input port to an output port from one arrival
+at its reference register as sign-off does (before it, the grade, spare and
+metal-only tops read `rst_n` to `rpt_ready` 73 to 77 ps worse than sign-off
+and failed). Scan shift (19 chains, 0 bits wrong) and the four-state reset
+pass at every top (at `bet_top` and the ECO top in the previous round, on
+the same layouts); the SLVT, banned-cell, channel, strip, frozen-layout,
+pin-order and IR-split checks at the grade, compact and spare tops; the
+spare report and pad checks; and the metal-only checks (patch file equal
+to a fresh one, only the changed nets and the metal and via layers above M1
+differ, both levels proven equal to the revised RTL).
 
 The tables above still give release 1.3's figures for the tops, from the
 layouts before the reset ECO, except the burst throughput, which the locked
 bench now counts in steady state (1.000 at every level, sign-off bench runs
-recorded with `--record`). The tops' hand-off read-back and the spare and
-metal-only checks were not run on the new layouts in this round.
+recorded with `--record`). `make handoff` ran to its end in the working
+build of commit 2be662b: all six sets written with their checksums, and
+each top read back with its partition's abstract within 11.6 ps of the flat
+timing at every corner (18 read-backs, margin 15 ps).
 
 **Release 1.3: the spare base and the metal-only revision, commit
 d38c1da.** The spare and metal-only figures come from the commits named in
@@ -295,6 +316,12 @@ applicable in such a clone, which has no copy of the locked limits beside
 it; it passes in the recorded runs.
 
 Closed:
+- The reset ports: `rpt_ready` and `dump_tvalid` change only at a `clk`
+  edge within their budgets for every timing of `rst_n` that the documents
+  allow (`rst_n` is a `clk` input with 100 ps outside; reset-port bench in
+  CI), timed by sign-off with no exception, and all twelve levels give
+  SIGNOFF PASS on layouts with the reset ECO (table above; run record
+  "Synchronous core reset").
 - The spare base: both spare levels signed off at 1,250 ps on the updated
   kit with every 1.0 target held, no base cell moved, removed or resized,
   no M1 wire, 2.90% of the partition's cells in 59 spare groups, scan
@@ -357,25 +384,19 @@ Closed:
   90.288 x 134.460 um, top 388.692 x 299.970 um.
 
 Open and known weaknesses:
-- `bet_top_900` fails sign-off's slack after the reset ECO: `rst_n` to
-  `rpt_ready[13]` -221.7 ps at SS (8 of 135 port endpoints miss), through
-  the as-built NOR2x1 port gates and their buffer chains; its flat timing
-  reads -294.6 ps on the same path. The ECO does not yet rebuild the gates'
-  output side.
-- Not signed off since the reset ECO: `bet_part_compact` and
-  `bet_top_compact`, `bet_part_spare` and `bet_top_spare`, `bet_part_meco`
-  and `bet_top_meco`. The compact and spare tops are laid out with the ECO;
-  their last sign-offs (release 1.3) were of the layouts before it, against
-  constraints that bounded `rst_n` as an asynchronous pin.
+- The reset ECO's own timing reads the port paths from `rst_n` about 70 ps
+  worse than sign-off (it takes the reference register's arrival late at
+  launch and early at capture), so its steps at the grade and the compact
+  top were judged by sign-off's slack check on scratch builds; the ECO
+  itself does not correct that reading.
+- At the grade `rst_n` to `rpt_ready` has 31.6 ps to spare at SS, the
+  level's worst setup path; the route's wires run on M6 and M7 only.
 - The layout constraints still bound `rst_n` as an asynchronous pin
   (`layout_reset_bounds`), as the layouts were built, so the flow's own
   timing before the reset ECO does not see its budget.
-- The metal-only top is not built on the new spare base: its patch, written
-  again by the generator (22 lines on other spares), left router markers
-  after each of the flow's three mappings (2, 17 and 3), and a trial fourth
-  mapping left two V1 cuts of spare group 17's tie net against an
-  obstruction (run record "Synchronous core reset"). `make meco`, `make
-  layouts`, `make signoff` and `make handoff` stop there.
+- The top's patch generator has hand-kept tables for the spare base it was
+  written against (spares left out or pinned, with the reasons in the
+  script); a new spare base needs them read again, as this round did.
 - `make signoff` has not been run on a fresh clone of main since the reset
   ECO; the layouts were built in the working build by the same rules.
 - `make signoff` runs the sign-off command without its `--release` option,
@@ -390,13 +411,13 @@ Open and known weaknesses:
 - In release 1.3's spare top one spare output (`spare_11_xnor2_0/Y`) found
   no clear point for its via and has none; the mapping and the patch
   generator leave it out (run record "Spare base"). The spare top built on
-  the reset ECO lists no such spare; it was not signed off.
+  the reset ECO lists no such spare.
 - The spare top keeps 24 pairs of one net's V1 vias closer than 59 nm on one
   track, after 3,821 were spread.
 - The top's patch generator lists two new nets beyond their driver's
   reach (`mask_keep_3` at 115 um from a BUFx2, `mask_n_4` at 195 um from a
   BUFx4); both pass sign-off's slack and slew checks at `bet_top_meco`
-  (release 1.3 run).
+  (whole run on the layouts of 619622c).
 - Before commit d326bf4 the revised top's synthesis could build the released
   partition again from the revised RTL; whether earlier CI runs did so was
   not checked.
