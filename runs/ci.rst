@@ -74,6 +74,10 @@ Each trial ran ``.ci/run`` in a fresh clone with an empty environment
      - a whole sign-off of ``bet_part_meco`` (10 jobs) and two 4-thread layout runs beside it, an empty HOME
      - 31 of 31 parts passed, rc 0
      - 1,556 s
+   * - 125782f, twelve levels (flat script's port-to-port credit, records of the round)
+     - nothing else running, an empty HOME
+     - 31 of 31 parts passed, rc 0
+     - 1,079 s
 
 On the quiet machine (``start: ... load average: 1.23`` to ``end: ...;
 856 s``) the parts took::

@@ -249,7 +249,9 @@ bench now counts in steady state (1.000 at every level, sign-off bench runs
 recorded with `--record`). `make handoff` ran to its end in the working
 build of commit 2be662b: all six sets written with their checksums, and
 each top read back with its partition's abstract within 11.6 ps of the flat
-timing at every corner (18 read-backs, margin 15 ps).
+timing at every corner (18 read-backs, margin 15 ps). CI passed 31 of 31
+parts on a clean clone of 125782f with an empty HOME in 1,079 s (run record
+"Continuous integration in parts").
 
 **Release 1.3: the spare base and the metal-only revision, commit
 d38c1da.** The spare and metal-only figures come from the commits named in
